@@ -1,0 +1,16 @@
+// Integrated clock gate with a test enable, one kit cell.
+module ifu_clock_gate (
+  input  logic clk_in,
+  input  logic enable,
+  input  logic test_enable,   // scan shift holds the gate open
+  output logic clk_out
+);
+
+  sg13g2_slgcp_1 u_cell (
+    .CLK  (clk_in),
+    .GATE (enable),
+    .SCE  (test_enable),
+    .GCLK (clk_out)
+  );
+
+endmodule

@@ -1,0 +1,33 @@
+// Single-port 256x32 SRAM wrapper with bit-masked writes.
+module ifu_tag_ram (
+  input  logic       clk,
+  input  logic       enable,         // A_MEN, read or write
+  input  logic       write,
+  input  logic [7:0] address,
+  input  logic [31:0] write_data,
+  input  logic [31:0] write_mask,
+  output logic [31:0] read_data
+);
+
+  // BIST port held inactive, A_DLY tied high as the datasheet recommends
+  RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (enable),
+    .A_WEN       (write),
+    .A_REN       (~write),
+    .A_ADDR      (address),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (read_data),
+    .A_BM        (write_mask),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR ('0),
+    .A_BIST_DIN  ('0),
+    .A_BIST_BM   ('0)
+  );
+
+endmodule
