@@ -26,20 +26,20 @@ sampled and outputs change at the rising edge.
 Decode
 ------
 
-=================== ===== ======= =====================================================
-port                dir   width   description
-=================== ===== ======= =====================================================
-dec_valid           out   1       a packet is offered
-dec_ready           in    1       decode takes the packet in this cycle
-dec_pc              out   31      [31:1], address of the first valid halfword
-dec_data            out   64      the aligned 8 bytes at {dec_pc[31:3], 3'b000}
-dec_fault           out   1       the bus answered SLVERR or DECERR for this beat
-dec_pred_taken      out   1       a taken branch ends in this packet
-dec_pred_slot       out   2       halfword index of that branch's last halfword
-dec_pred_target     out   31      [31:1], predicted target
-dec_pred_gshare_index out 9       gshare index used for this packet
-dec_pred_ras_ptr    out   3       return stack pointer before this packet's prediction
-=================== ===== ======= =====================================================
+===================== ===== ======= =====================================================
+port                  dir   width   description
+===================== ===== ======= =====================================================
+dec_valid             out   1       a packet is offered
+dec_ready             in    1       decode takes the packet in this cycle
+dec_pc                out   31      [31:1], address of the first valid halfword
+dec_data              out   64      the aligned 8 bytes at {dec_pc[31:3], 3'b000}
+dec_fault             out   1       the bus answered SLVERR or DECERR for this beat
+dec_pred_taken        out   1       a taken branch ends in this packet
+dec_pred_slot         out   2       halfword index of that branch's last halfword
+dec_pred_target       out   31      [31:1], predicted target
+dec_pred_gshare_index out   9       gshare index used for this packet
+dec_pred_ras_ptr      out   3       return stack pointer before this packet's prediction
+===================== ===== ======= =====================================================
 
 A packet is transferred in every cycle in which `dec_valid` and `dec_ready` are
 both high. The payload holds while `dec_valid` is high and `dec_ready` is low,

@@ -1,0 +1,635 @@
+Igloo-IFU plan
+==============
+
+Igloo-IFU is the instruction fetch unit of a single-core RV32IMC controller. It
+gives decode one 8-byte packet per cycle from a 16 KB four-way instruction
+cache, predicts branches with a branch target buffer (BTB), a gshare table and
+a return stack, and saves array energy with way pointers and a loop filter. We
+harden it as one flat block, `igloo_ifu`, in IHP SG13G2 at 120 MHz, with about
+31,000 standard cells and nine SRAM macros.
+
+What is seen at the ports is specified in the Igloo-IFU interface document.
+This plan follows it and does not repeat its tables. RTL freeze has not been
+declared yet, so the outline and every size below are planning figures. No
+figure in this plan has been measured on a netlist or a layout yet.
+
+Units and memories
+------------------
+
+============ ============================ =================================================
+unit         clock group                  contents
+============ ============================ =================================================
+next-fetch   fetch, predict, always-on    F0 address mux, next-address and redirect
+                                          registers, gshare table of 512 two-bit counters,
+                                          9-bit global history, 8-entry return stack
+cache        fetch                        four data ways and four tag ways, 256 sets of
+                                          16-byte lines, index PC[11:4], tag PC[31:12]
+BTB          fetch, predict               256 entries indexed by PC[10:3], one branch per
+                                          packet, two-entry write queue
+loop filter  predict                      loop start and end registers, 64 trained bits,
+                                          branch trace table (BTT) of `BTT_DEPTH` entries
+refill       refill                       AXI4 read master, line buffer, pseudo-LRU
+                                          (3 bits per set), invalidate walk
+counters     counters                     eight 32-bit event counters
+ring node    `ring_clk`                   ring node, ring side of the handshakes,
+                                          configuration word
+============ ============================ =================================================
+
+Predictor state and the BTT are flops.
+`BTT_DEPTH` is planned at 32 and may be set from 16 to 48. It moves the cell
+count more than any other choice (see Floorplan).
+
+========= ================================= ========== =====================================
+instances macro                             words      entry
+========= ================================= ========== =====================================
+D0 to D3  `RM_IHPSG13_1P_512x64_c2_bm_bist` 512 x 64   one 8-byte packet, two words a line
+T0 to T3  `RM_IHPSG13_1P_256x32_c2_bm_bist` 256 x 32   valid, 20-bit tag, sequential-line
+                                                       pointer (valid, way), 24 bits used
+B         `RM_IHPSG13_1P_256x48_c2_bm_bist` 256 x 48   valid, partial tag PC[19:11], slot,
+                                                       type, target PC[31:1], target-line
+                                                       pointer (valid, way), 48 bits
+========= ================================= ========== =====================================
+
+The SRAMs sit behind one wrapper per macro type. Their BIST pins are tied
+inactive and `A_DLY` is tied to 1. Pointer updates use the bit mask `A_BM`.
+The flow platform carries no 256x32 view, so the flow reads that macro's LEF
+and Liberty from the kit's SRAM library.
+
+Pipeline
+--------
+
+======= =================================================================
+stage   work
+======= =================================================================
+F0      next address select, way enables and BTB enable, driven
+        combinationally to the address and enable pins of all nine macros
+F1      macro read with every macro output registered at the end of the
+        stage, gshare read, BTT lookup and trained-bit reads
+F2      tag compare and way select, BTB or BTT partial-tag compare, slot
+        check and taken select, next address for F0
+F3      four-entry packet queue, whose head drives the decode port
+======= =================================================================
+
+On sequential hits F0 issues every cycle and decode gets one packet a cycle.
+A predicted-taken hit is resolved in F2, and the F0 mux takes the target in
+the same cycle. The sequential fetch that F1 holds at that moment is squashed,
+which is the one bubble, so the target packet reaches decode two cycles after
+the branch packet.
+
+F0 issues only when the queue has room for every fetch in flight. The credit
+count is registered, so `dec_ready` reaches only the queue and never the
+next-fetch loop, and a stall of any length loses nothing.
+
+Execute inputs are registered at the port. A redirect presented in cycle t
+drives the macros in t+1, is read in t+2, is selected in t+3 and is at decode
+in t+4 on a hit. That is four cycles against the specification's five.
+
+A redirect withdraws everything older at once. From t+1 `dec_valid` is low,
+and at the end of t+1 the queue and every fetch in flight are discarded. This
+holds even while an invalidate walk or the reset walk keeps the redirect
+waiting. A packet that decode takes in cycle t itself is older than the
+redirect, and decode discards it.
+
+Next-fetch loop
+---------------
+
+The loop runs from the F2 registers (BTB or BTT entry, direction bits, tag
+entries, return stack top) through the partial-tag compare and taken select,
+through the F0 mux, and across the macro field to the address and enable pins
+of all nine macros. It is one cycle by architecture, and its budget is derived
+under Timing budget.
+
+F0 picks its address in this order:
+
+#. the invalidate walk or the reset walk,
+#. a redirect from execute,
+#. a refill replay,
+#. a stale-pointer replay, or the predicted target of a valid fetch in F2,
+#. the held next address,
+#. the sequential address (F1 PC plus 8).
+
+A next-address register keeps whatever F0 selected in a cycle in which it did
+not issue. A decision made in F2 while the credit rule holds F0 is therefore
+never lost. The redirect register holds its value until F0 takes it, and a
+later redirect replaces it. A redirect cancels a pending refill replay and a
+pending stale-pointer replay, but an open burst still completes on AXI and its
+line is allocated as usual.
+
+Way pointers
+------------
+
+When a way pointer is valid, only that tag way and that data way get `A_MEN`.
+Otherwise all four ways are enabled. Each fetch finds its pointer as follows:
+
+- the second packet of a line reuses the first packet's way,
+- the first packet of the next line uses the sequential pointer read with the
+  first packet of the previous line,
+- a predicted-taken target uses the pointer of its BTB or BTT entry,
+- a predicted return uses the way that the return stack pushed with the
+  return address (the call packet's way, or the sequential pointer when the
+  return address is in the next line).
+
+A mismatch in the single-way tag compare is a stale pointer. F2 replays the
+fetch once with all four ways. The replayed array access comes two stages
+behind, so decode sees the packet two cycles later than with a correct
+pointer. The specification's "one replay cycle" is read as one replayed fetch,
+because the stale pointer is known only after the F2 tag compare and the
+replayed read must then pass through the arrays again.
+
+After a four-way fetch resolves its way, the pointer that should have named it
+is written with `A_BM`. A tag pointer write waits for a cycle in which its way
+is not read. A BTB pointer write joins the BTB write queue. Any write that has
+waited 16 fetches takes one fetch cycle, so pointers also get written in code
+that reads the arrays every cycle. A refill, the invalidate walk or an execute
+write to the same set and way, or to the same BTB index, drops the pending
+pointer write, so a new line never inherits the old line's pointer. Returns
+never write the BTB pointer, so returns to alternating call sites keep theirs.
+
+Branch prediction
+-----------------
+
+A fetch hits the BTB when the entry is valid, its partial tag matches and its
+slot is not below the fetch's start halfword. Jumps, calls and returns are then
+taken, and conditional branches follow their gshare counter. A branch is
+recorded against the packet that holds its last halfword, so a 32-bit branch
+that straddles two packets redirects only after both are fetched. A call
+pushes the halfword address after its slot, together with the way of that
+line.
+
+Execute sends an update for every resolved branch with the gshare index and
+return stack pointer that decode received with the packet. A redirect that
+comes with an update restores the global history and stack pointer from it.
+The exact rules are in the interface document, section Execute.
+
+BTB writes from execute and BTB pointer writes share a two-entry queue. It
+drains in cycles in which F0 does not read the BTB (filter state, credit
+stalls, refill waits). A squashed fetch has already read the BTB, so a bubble
+is not an idle cycle. A full queue, or an entry that has waited 16 fetches,
+takes one fetch cycle.
+
+The partial tag can alias. An entry written for another packet can match on
+PC[19:11] with a slot that lies inside a 32-bit instruction. It would hit again
+after every redirect, and fetch would never get past it. Two rules close this
+hazard:
+
+- execute sends a clear update (`ex_update_clear`) with the redirect whenever
+  a predicted-taken slot ends no branch, which writes an invalid entry,
+- a fetch whose index has an execute write still in the queue ignores the
+  entry it read and is predicted not taken, so a removed entry cannot hit
+  while its clear waits in the queue.
+
+Loop filter
+-----------
+
+A predicted-taken backward branch whose target lies within 64 packets starts a
+loop. The next iteration trains. Every BTB hit inside the body is copied into
+the BTT with its offset from the loop start, and every body packet fetched sets
+its trained bit. From the next taken loop branch the filter runs. The BTB is
+then not enabled for trained packets, and the F2 entry register is loaded from
+the BTT. An untrained packet, such as the other arm of an if/else, still reads
+the BTB and adds its hit to the BTT.
+
+The trained bits for the sequential address and for the BTT target are read in
+F1 and registered, so the loop only selects between them. Filtering ends on
+any redirect, a BTB write into the body, a taken branch out of the body, a
+fall-through past the loop end or a full BTT. Predictions from the BTT equal
+those the BTB would give, so the packet stream is the same with the filter on
+or off.
+
+Refill
+------
+
+A miss issues one AXI4 WRAP burst of two 8-byte beats for its line, critical
+packet first, and only one burst is outstanding. The refill unit keeps each
+beat with its response. A line without an error is written to the way that
+pseudo-LRU picks and fetched again from the array (the refill replay).
+
+A line with an error on either beat is not allocated. It stays in the line
+buffer, which serves fetches to that line without a lookup or a new burst until
+the next redirect, and each packet's `dec_fault` follows its own beat. Without
+this the refill replay would miss again and issue the same burst forever.
+
+The invalidate walk clears the valid bits of all 256 sets in every tag way and
+in the BTB, one set a cycle. A burst that is open when a walk starts completes
+on AXI and allocates nothing, so no line fetched before a fence survives it.
+
+Floorplan
+---------
+
+Macro area
+~~~~~~~~~~
+
+The sizes come from the kit's LEF files.
+
+========== ======================= ================ =========== =================
+macro      size (um)               area (um2)       count       total (um2)
+========== ======================= ================ =========== =================
+512x64     784.48 x 191.34         150,102          4           600,410
+256x32     416.64 x 118.78         49,488           4           197,954
+256x48     596.48 x 118.78         70,850           1           70,850
+all                                                 9           869,214
+========== ======================= ================ =========== =================
+
+The macros take about 0.87 mm2.
+
+Cell area
+~~~~~~~~~
+
+The flop count is estimated from the storage named above.
+
+======================================== ===========
+group                                    flops
+======================================== ===========
+gshare (512 x 2)                         1,024
+BTT (32 entries of about 45 bits)        1,440
+pseudo-LRU (256 x 3)                     768
+packet queue (4 x 142)                   568
+macro capture (256 data, 96 tag, 48 BTB) 400
+return stack (8 x 34)                    272
+counters and snapshot (2 x 8 x 32)       512
+execute port registers                   113
+line buffer, BTB queue, trained bits     330
+pipeline, control and ring node          about 570
+total                                    about 6,000
+======================================== ===========
+
+With the scan flop `sg13g2_sdfrbpq_1` at 63.5 um2, 6,000 flops take
+381,000 um2. About 25,000 other cells at an average of 9.5 um2 (a mix of
+2-input gates at 7.3 to 9.1 um2, muxes at 18.1 um2 and buffers) add
+237,500 um2, so synthesis and scan give about 0.62 mm2. We allow 18% for the
+clock tree, hold buffers and repair, which gives about 0.73 mm2. These are
+estimates. Each BTT entry adds about 45 flops and its compare logic, so the
+accepted range of `BTT_DEPTH` moves the count by about 720 flops either way.
+
+Core outline
+~~~~~~~~~~~~
+
+At 53% utilization the core needs (0.73 + 0.87) / 0.53 = 3.02 mm2. A 1.6:1
+rectangle of that area is 2,197 by 1,373 um, and we plan 2,200 by 1,380 um
+(3.04 mm2, 52.7%). The outline is recomputed from the first placed netlist and
+fixed at RTL freeze.
+
+Macro rows
+~~~~~~~~~~
+
+Every signal pin of the macros is on the bottom edge, on Metal2, and the
+macros obstruct Metal1 to Metal4. We therefore use only R0 (pins facing south)
+and MX (pins facing north), and face every pin row towards the logic that it
+serves. Every macro keeps a 40 um halo, and macros in one row are 80 um apart.
+
+======= =============== ====== ================================ ===================
+row     macros          orient position                         pin edge (y, um)
+======= =============== ====== ================================ ===================
+north   D0, D1          R0     on the north edge, from x = 0    1,188.7
+upper   T0, T1, B       R0     below the north row              889.9
+lower   T2, T3          MX     above the south row              490.1
+south   D2, D3          MX     on the south edge, from x = 0    191.3
+======= =============== ====== ================================ ===================
+
+From the north edge down, the stack is a data row (191.34 um), its halo, a
+channel of 100 um, the tag row's halo and the tag row (118.78 um), which is
+490.1 um. The same holds from the south edge. The central band between the tag
+rows is then 1,380 - 2 x 490.1 = 399.8 um high, 319.8 um clear of halos.
+
+The channels between each data row and its tag row hold that data row's
+capture flops, right at the `A_DOUT` pins. The central band holds the
+next-fetch logic, the tag and BTB capture registers, gshare and the BTT. The
+address and enable pins sit at the middle of each macro's bottom edge, so the
+centroid of the nine `A_MEN` pins lies at about x 708, y 712, and the farthest
+(D3) is about 1,065 um away in Manhattan distance. The F0 mux is placed at that
+centroid.
+
+The north data row ends at x = 1,649 um, and with its halo at 1,689 um. The
+east strip, about 510 um wide, holds the way mux, the packet queue, the execute
+port registers and, in its north part under the AXI pins, the refill unit.
+The ring node sits at the west end of the central band.
+
+Pin edges
+~~~~~~~~~
+
+========= ============================================== ============================
+edge      ports                                          span
+========= ============================================== ============================
+east      `clk`, `rst_n`, `dec_*` (144), `ex_*` (113)    full height
+north     `axi_*` (116)                                  east strip, x 1,689 to 2,200
+west      `ring_*` (24, with clock and reset)            central band
+south     `scan_en`, `test_mode`, `scan_in`, `scan_out`  east strip
+========= ============================================== ============================
+
+The data rows cover the north and south edges up to x 1,689 um, so the AXI and
+test pins go to the east strip. Pins on the east and west edges use Metal3, and
+on the north and south edges Metal2 and Metal4.
+
+Power grid
+~~~~~~~~~~
+
+The grid uses Metal1 rails, horizontal Metal5 stripes and vertical TopMetal1
+stripes. The Metal5 stripes cross the macros' vertical Metal4 supply pins
+(`VDD!` and `VDDARRAY!` to VDD, `VSS!` to VSS) and connect to them. The block's
+supply pins are the TopMetal1 stripes. TopMetal2 is left to the chip, and the
+flow platform's stock grid, which uses TopMetal2, is not used.
+
+Clocking
+--------
+
+`clk` enters on the east edge. One level below the port it feeds four root
+clock gates, each an `sg13g2_slgcp_1` behind the clock gate wrapper, whose
+test enable follows `scan_en` in test mode.
+
+============ ============================================================
+root gate    registers and macros behind it
+============ ============================================================
+fetch        fetch pipeline, packet queue and all nine macros
+predict      gshare, return stack, BTB write queue, loop filter
+refill       AXI master, line buffer, pseudo-LRU, invalidate walk
+counters     the eight event counters
+============ ============================================================
+
+A small always-on group stays on the free-running clock. It holds the reset
+synchronizer, the execute port registers, the redirect register, WFI control,
+the core side of the ring handshakes, the configuration word and the counter
+snapshot registers. The snapshot registers have a local gate of their own.
+Register groups with an enable get local gates below the root gates.
+
+The root gates sit near the clock pin, so the trunk that stays on in WFI is
+short. Their delay adds to the insertion delay, and the hold ECO inherits it.
+We plan for about 2 ns of insertion at the slow corner, which is not measured
+yet.
+
+The macros' clock pins are behind the fetch gate and are balanced with the
+register clock at first. An early macro clock would help only hold on macro
+inputs, and it would cost every path into a macro, including the next-fetch
+loop. We use it only if the first clock-tree run's hold-buffer count on macro
+inputs calls for it.
+
+`ring_clk` enters on the west edge and clocks only the ring node and the ring
+side of the handshakes. It is asynchronous to `clk`. Every ring-to-core event
+(configuration word, invalidate, counter clear, snapshot) is a four-phase
+request and acknowledge through two-flop synchronizer wrappers. Either reset
+returns the handshakes to idle, so no outcome depends on the parity of earlier
+requests.
+
+Full scan uses one chain group per clock, stitched by location. Chains 0 to 6
+are on `clk` and chain 7 on `ring_clk`, so the `clk` chains hold about 860
+flops each and a shift load takes about 43 us at 20 MHz. No chain ends on a
+synchronizer's first stage.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer on its own clock. In test mode both come straight from the pins.
+No port accepts a transfer while the logic behind it is in reset.
+
+A core reset alone holds `dec_valid`, `axi_arvalid` and `axi_rready` low and
+ignores the execute inputs. After release the core walks all 256 sets to
+invalidate the tags and the BTB, resets the predictors (gshare counters to
+weakly not-taken, history and stack pointer to zero) and clears the counters.
+A redirect that arrives during the walk is held and taken when the walk ends.
+The ring keeps running, and a counter read during the reset answers with the
+core-in-reset status and zero data.
+
+The ring node must send the configuration word again after every core reset,
+including one shorter than a `ring_clk` period. A core-reset flag is set
+asynchronously by `rst_n` and cleared only after the ring side has
+acknowledged it, so a short pulse is never missed.
+
+A ring reset alone holds `ring_out_valid` low and restores the configuration
+defaults on the ring side. The core keeps fetching on its current word and
+takes the default word when the ring node sends it after release. The
+snapshot registers take no reset, so a core reset cannot clear them under a
+ring read.
+
+Power and the idle ratio
+------------------------
+
+When `ex_wfi` rises, fetch stops issuing, an open burst completes, the queue
+and pipeline are flushed and `dec_valid` stays low. Then all four root gates
+close. A ring command during WFI opens the gates that it needs (the fetch,
+predict and refill gates for an invalidate walk, the counters gate for a
+clear) and closes them again.
+Fetch resumes at the first redirect, which is held until `ex_wfi` has fallen.
+
+In WFI only the always-on group is clocked. By our count that is about 170 of
+the 6,000 flops (about 145 in the execute port and redirect registers, the
+rest in the handshakes, reset synchronizer, WFI control and configuration
+word). The trunk up to the root gates and the leakage come on top. We expect
+the idle ratio to stay well under the specification's 15%, but it is not
+measured yet.
+
+The idle ratio is the standard-cell power over a WFI window divided by that
+over a sequential-hit window of the same workload run, with the activity of
+the final netlist. It must be at most 15%.
+
+The specification allows 3% static IR drop per rail, for the block and the
+chip together, because the chip's TopMetal2 grid feeds the block's TopMetal1
+pins and the two drops add. The block takes 2% (24 mV at 1.2 V) and leaves 1%
+(12 mV) to the chip. The block's own sign-off configuration tightens
+`ir_drop_pct` to 2.
+
+Timing budget
+-------------
+
+All budgets are at the slow corner (1.08 V, 125 C) with 5% derates. The
+period is 8.333 ns and the setup uncertainty 0.25 ns, which leaves 8.08 ns.
+The SRAM figures come from the kit's Liberty views, which exist at slow,
+typical and fast, so none of them rests on a typical-only model.
+
+Next-fetch loop budget
+~~~~~~~~~~~~~~~~~~~~~~
+
+====================================================== ============
+step                                                   ns
+====================================================== ============
+clock-to-Q of the F2 registers                         0.45
+partial-tag compare, slot check and taken select       1.8
+F0 mux                                                 0.8
+distribution over about 1 mm to nine macros            2.0
+sum                                                    5.05
+derated by 5%                                          5.30
+`A_MEN` setup (input slew 0.19 to 0.595 ns)            0.45 to 0.80
+clock-path OCV (5% of about 2 ns, launch and capture)  0.2
+total                                                  5.95 to 6.30
+====================================================== ============
+
+This leaves 2.13 to 1.78 ns of the 8.08 ns, so about 2.0 ns. `A_MEN` binds.
+The address pins' setup is negative in the tables (-0.59 ns at 0.19 ns clock
+and data slew). The `A_MEN` setup grows with its input slew, so every macro
+input pin is held to 0.595 ns, the macros' own limit. The logic figures (1.8,
+0.8 and 2.0 ns) are estimates until placed timing replaces them.
+
+Macro read path
+~~~~~~~~~~~~~~~
+
+The 512x64 data ways are the slowest macros. At 0.19 ns clock slew and 10 fF
+their clock-to-out is 6.50 ns, derated to 6.83 ns. With 0.30 ns of setup for
+the scan flop (at 0.08 ns data slew) and 0.25 ns uncertainty the path takes
+7.38 of 8.33 ns, which leaves 0.95 ns. Clock OCV on any part of the tree that
+the macro and its capture flop do not share comes off that, as does the wire
+from `A_DOUT` to the flop. The capture flops therefore sit in the channel at
+the pins, and the macro and its flops share the fetch gate's branch. The tag
+and BTB macros read in 5.22 and 5.35 ns under the same conditions and have
+2.2 to 2.3 ns to spare.
+
+Hold on macro inputs
+~~~~~~~~~~~~~~~~~~~~
+
+The SRAM hold times are large. At the smallest slews in the tables they are:
+
+=============== ============ ============
+pin             slow (ns)    fast (ns)
+=============== ============ ============
+`A_ADDR`        0.85         0.34
+`A_MEN`         0.38         0.18
+`A_DIN`, `A_BM` 0.91 to 1.08 0.36 to 0.42
+=============== ============ ============
+
+They grow with clock slew (`A_ADDR` needs 1.02 ns at slow with a 0.19 ns clock
+slew and a sharp data edge). The kit's fast SRAM view is characterized at
+-55 C, and the standard cells' at -40 C.
+
+A register that drives a data way's `A_DIN` over a short wire gives about
+0.45 ns of clock-to-Q at slow, so before derates it needs about 0.64 ns more
+(1.05 + 0.04 - 0.45). One
+`sg13g2_dlygate4sd3_1` gives 0.54 to 0.75 ns there. At fast the register gives
+about 0.2 ns against 0.41 + 0.04 ns, and the same cell gives 0.24 to 0.32 ns.
+Both corners need about one such cell a pin. If every `A_DIN` and `A_BM` pin of
+the nine macros needs one, that is 864 cells and 14,100 um2, about 1.9% of the
+cell area, and twice that if some need two. This is an estimate. `A_ADDR` and
+`A_MEN` are driven through the F0 mux and the distribution tree, so they
+should need few buffers.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the registers. Every port
+except `dec_ready` and `axi_arready` has one register between its pin and the
+logic, and those two feed only a little control logic (the queue's read
+pointer, the burst state). Ports are driven by `sg13g2_buf_4` and loaded with
+20 fF.
+
+================= =========== ============ ============ ==========================
+ports             clock       outside (ns) period (ns)  inside (ns)
+================= =========== ============ ============ ==========================
+`dec_*`           `clk`       3.3          8.333        8.333 - 3.3 - 0.25 = 4.78
+`ex_*`            `clk`       4.2          8.333        8.333 - 4.2 - 0.25 = 3.88
+`axi_*`           `clk`       4.5          8.333        8.333 - 4.5 - 0.25 = 3.58
+`ring_*`          `ring_clk`  20           50           50 - 20 - 0.25 = 29.75
+all (shift mode)  both        10           50           50 - 10 - 0.25 = 39.75
+================= =========== ============ ============ ==========================
+
+A port path inside is a clock-to-Q or a setup, a buffer and the wire to the
+edge, which we estimate at about 1 ns at slow. The minimum outside delay is 0,
+so each input's buffer must cover the register's hold and the 0.04 ns
+uncertainty. Port registers are kept close to the mean arrival, since the
+budgets assume it.
+
+ECO revision
+------------
+
+The automotive stepping uses a revision with 60 ps hold uncertainty and a
+0.8 ns transition limit, in place of the base's 40 ps and 1.2 ns. It is a
+script on the routed base database, with these limits:
+
+- the RTL, the clock tree and the macro placement are frozen,
+- at most 3% of standard-cell instances are added, resized or moved, which is
+  about 930 at the planned 31,000 cells,
+- setup still passes at every corner,
+- hold buffers stay under 8% of the cell area after the ECO (about
+  58,400 um2 at 0.73 mm2),
+- the ECO netlist is proved equivalent to the unchanged RTL and signs off
+  again.
+
+The 3% instance limit binds before the 8% area limit. Every base net with a
+transition between 0.8 and 1.2 ns needs an ECO fix, so the base flow's slew
+margin is set so that those nets and the extra hold fixes fit in the 930
+instances. Their number is counted at the first routed run.
+
+The revision has its own sign-off configuration, `igloo_ifu_eco`. An included
+file cannot change `max_slew_ns`, so it includes its own limits file, which
+repeats the base limits with hold uncertainty [0.06, 0.25], `max_slew_ns` at
+0.8 and a goal of at most 3% on the touched share, and it carries a `[frozen]`
+table.
+
+Verification plan
+-----------------
+
+This plan, the interface document and a Python reference model come before the
+RTL. The self-checking testbench is written from the two documents. It runs a
+program image with a scripted execute stage that resolves branches and sends
+redirects and updates. Every packet is checked against memory and the true
+control flow. The bench prints these figures:
+
+=============================== ===============================================
+figure                          meaning
+=============================== ===============================================
+`seq_packets_per_kcycle`        packets per 1,000 cycles on sequential hits, at
+                                least 1,000
+`taken_hit_bubbles`             bubbles after a predicted-taken hit whose target
+                                needs no replay, at most 1
+`redirect_to_packet_cycles`     redirect to first packet on a hit, at most 5
+`stale_replay_cycles`           extra cycles at decode for a stale pointer, 2
+=============================== ===============================================
+
+=========== ================ ===================================================
+run         findings         what it drives and checks
+=========== ================ ===================================================
+workload    R7               sustained program with loops, calls and misses,
+                             which measures the figures, then a WFI window
+                             whose activity gives the idle ratio
+sequential                   straight-line code over hits and misses
+stalls      R1               random `dec_ready` stalls over taken branches,
+                             stale replays and misses
+loops       R2               a loop with an if/else whose arms alternate, run
+                             with the filter on and off, identical streams and
+                             no extra redirects
+calls       R3, R4           calls from alternating sites with no stale replay
+                             after training, and the four-way fetch count
+                             falling to zero in a loop that is never filtered
+pointers    R5, R13          a refill of the pointed-to way with a pointer
+                             write pending, and the stale-pointer penalty
+errors      R8               SLVERR and DECERR on each beat alone and on both
+invalidate  R9, R10, A2      `ex_invalidate` with a burst open at each beat,
+                             then a fetch of that line must miss, and
+                             redirects during the walk and during a refill
+resets      R6, R10, A2, A3  each reset alone in mid-traffic, after odd and
+                             even numbers of writes and invalidates, during a
+                             counter read, a core reset shorter than a
+                             `ring_clk` period, a redirect during the walk, and
+                             an access in the first cycle after each reset
+wfi         R7               every ring command and `dec_ready` pulses during
+                             WFI, then wake-up at a redirect
+alias       A1, A2           a BTB entry that aliases the inside of a 32-bit
+                             instruction, the clear update, and a packet taken
+                             in the redirect's own cycle
+ring                         frames for this node and others, every command,
+                             busy status and each configuration bit
+=========== ================ ===================================================
+
+All runs together stay under 40 seconds. Our own scripts cover what sign-off
+does not measure:
+
+- a scan shift simulation through every chain,
+- a short four-state simulation in Icarus in which no control output is
+  unknown after reset,
+- utilization, hold-buffer area and the idle ratio against their bars,
+- a check of the placed design and the flow settings against the floorplan
+  and scan targets (utilization, halos, pin edges, macro orientation, chains,
+  routing layers).
+
+Each script is shown to fail once on a bad input. Sign-off runs the bench on
+RTL and netlists, timing in both modes at every corner, the power grid, static
+IR drop, DRC and LVS. The block is hardened flat, so its own timing is already
+flat. Flat timing with the chip's top belongs to integration.
+
+Status
+~~~~~~
+
+No bench run, sign-off run or layout figure has a result yet. In particular:
+
+- placed timing at the slow corner has been started and has no result yet,
+- the first clock-tree run, and with it the hold-buffer count on macro inputs,
+  has not been run,
+- the ECO revision's sign-off with `igloo_ifu_eco` has not been run,
+- static IR drop against the block's 2% has not been run,
+- the idle ratio is not measured yet.
