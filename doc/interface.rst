@@ -282,21 +282,42 @@ byte  content
 ========= ================== ==============================================
 command   name               action and answer
 ========= ================== ==============================================
-1         write config       store the argument as the configuration word
-                             and send it to the core; data 0
+1         write config       store argument bits 3 to 0 as the configuration
+                             word and send it to the core; data 0
 2         read config        data byte 3 is the ring side's configuration word
-3         invalidate         start an invalidate walk in the core
-4         counter clear      clear all eight counters
-5         snapshot           copy all eight counters to the snapshot registers
-6         read snapshot      argument is the counter index; data is its
-                             snapshot
+3         invalidate         start an invalidate walk in the core; data 0
+4         counter clear      clear all eight counters; data 0
+5         snapshot           copy all eight counters to the snapshot
+                             registers; data 0
+6         read snapshot      argument bits 2 to 0 are the counter index; data
+                             is its snapshot
 ========= ================== ==============================================
 
-Status bits: 0 done, 1 busy (the previous event of this kind has not been
-acknowledged, so the command is dropped), 2 core in reset. A read snapshot
-answers done with data only after the snapshot's acknowledge. During a core
-reset it answers core in reset with zero data. Other command codes answer with
-status zero.
+Status bits: 0 done, 1 busy, 2 core in reset. Argument bits that a command does
+not use are ignored.
+
+=============== ================================================ ====== ========
+command         condition                                        status data
+=============== ================================================ ====== ========
+1, 2            always                                           0x01   as above
+3, 4, 5         core-reset flag seen (see below)                 0x04   0
+3, 4, 5         previous event of this kind not yet acknowledged 0x02   0
+3, 4, 5         otherwise, the event is started                  0x01   0
+6               core-reset flag seen                             0x04   0
+6               the last snapshot has been acknowledged          0x01   snapshot
+6               a snapshot is in progress                        0x02   0
+6               no snapshot since the ring reset                 0x00   0
+0, 7 to 15      always                                           0x00   0
+=============== ================================================ ====== ========
+
+Rows are taken in order, and a command answered busy or core in reset is
+dropped. Done means that the event has been started. The walk or the clear
+completes in the core afterwards.
+
+A write config is always taken, also during a core reset. The node sends the
+word once the previous configuration transfer has been acknowledged and the core
+is out of reset, so after several quick writes the core ends with the last one.
+Read config returns the last word written.
 
 The configuration word is eight bits. Bits 7 to 4 read as zero.
 
@@ -317,6 +338,12 @@ whenever either reset ends. It sees the end of a core reset through a core-reset
 flag that `rst_n` sets asynchronously and that clears only after the ring side
 has acknowledged it, so a reset shorter than a `ring_clk` period is seen too.
 
+While the node sees the flag it withdraws every open request, so an event that
+a core reset catches is dropped and is not taken after the reset. The node sees
+the flag at most three `ring_clk` cycles after `rst_n` falls, and sees it cleared
+at most eight `ring_clk` cycles after `rst_n` rises. A command whose status byte
+passes inside either window may get either answer.
+
 Counters
 ~~~~~~~~
 
@@ -334,7 +361,10 @@ index event counted, one per `clk` cycle at most
 ===== ==============================================================
 
 Counters are 32 bits wide and wrap. They count only while the counters enable
-bit is set and reset to zero with `rst_n`. Snapshot registers have no reset.
+bit is set and reset to zero with `rst_n`. A clear in the same cycle as an event
+wins. A snapshot copies all eight counters in one `clk` cycle. Snapshot
+registers have no reset, so after a core reset a read snapshot still returns
+the last snapshot taken before it.
 
 Test
 ----
@@ -355,13 +385,15 @@ A core reset alone (`rst_n` low with `ring_rst_n` high) keeps `dec_valid`,
 `axi_arvalid` and `axi_rready` low and ignores the execute inputs. After its
 release the core walks all 256 sets to invalidate the tags and the BTB, clears
 the predictors and the counters, and takes the configuration word that the ring
-node sends again. A redirect presented during the walk is held and taken when
-it ends. The ring keeps running, and a counter read during the reset answers
-core in reset.
+node sends again. Until that word arrives the core uses the defaults. A redirect
+presented during the walk is held and taken when it ends. The ring keeps
+running, and a counter read during the reset answers core in reset.
 
 A ring reset alone keeps `ring_out_valid` low and restores the configuration
 defaults. The core keeps fetching, and takes the default word when the ring node
-sends it after the release.
+sends it after the release. The node takes its first byte at the third rising
+edge of `ring_clk` after `ring_rst_n` rises, and that byte is byte 0 of a frame.
 
 A frame that is on the ring when its node is reset is lost. The ring master
-retries after a time-out.
+retries after a time-out. Because the node counts frame bytes from the end of
+its reset, `ring_rst_n` must reset the ring master and every node together.
