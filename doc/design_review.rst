@@ -141,7 +141,7 @@ came from a second reading of the plan.
      - serious
      - Execute sends a clear update (`ex_update_clear`) with the redirect when
        a predicted-taken slot ends no branch. A fetch whose index has a queued
-       execute write is predicted not taken.
+       execute write uses the queued entry, so the removed entry cannot hit.
      - bench run alias
    * - A2
      - The plan did not say when a redirect withdraws older packets, so decode

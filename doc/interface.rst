@@ -135,9 +135,9 @@ executes that instruction.
 BTB writes go through a two-entry write queue, written in cycles in which fetch
 does not read the BTB. A full queue, or an entry that has waited 16 fetches,
 takes one fetch cycle. A fetch of an index that has an execute write still in
-the queue ignores the entry that it read and is predicted not taken, so a
-removed entry can never hit again. Queued pointer writes do not have this
-effect.
+the queue uses the queued entry in place of the one that it read, so a
+prediction never lags an execute write and a removed entry never hits again.
+Queued pointer writes are not forwarded.
 
 Invalidate
 ~~~~~~~~~~
