@@ -193,7 +193,7 @@ module igloo_ifu #(
     .wfi_request            (wfi_request),
     .quiescent              (quiescent),
     .wake_request           (wake_request),
-    .walk_busy              (),                       // already part of wake_request
+    .clocks_running         (core_clock_enable),
     .count_event            (count_event)
   );
 

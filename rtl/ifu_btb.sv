@@ -1,0 +1,180 @@
+// BTB capture register, queue-hit suppression and the two-entry BTB write queue.
+module ifu_btb (
+  input  logic        clk_fetch,
+  input  logic        clk_predict,
+  input  logic        rst_n,
+  input  logic        clear,                // invalidate walk starting or running
+
+  // CAPTURE
+  input  logic        capture,
+  input  logic [47:0] read_data,
+  output logic [47:0] f2_entry,
+
+  // QUEUE-HIT SUPPRESSION
+  input  logic        f1_valid,
+  input  logic [10:3] f1_index,
+  output logic        f2_ignore,
+
+  // EXECUTE WRITE
+  input  logic        update_write,
+  input  logic [19:3] update_pc,
+  input  logic [1:0]  update_slot,
+  input  logic [1:0]  update_type,
+  input  logic        update_clear,
+  input  logic [31:1] update_target,
+
+  // POINTER WRITE
+  input  logic        pointer_write,
+  input  logic [7:0]  pointer_index,
+  input  logic [1:0]  pointer_way,
+
+  // MACRO PORT
+  input  logic        fetch_issued,
+  input  logic        written,
+  output logic        queue_valid,
+  output logic [7:0]  queue_index,
+  output logic [47:0] queue_data,
+  output logic [47:0] queue_mask,
+  output logic        queue_full,
+  output logic        queue_aged
+);
+
+  // Entry bits: 0 valid, 9:1 partial tag, 11:10 slot, 13:12 type, 44:14 target,
+  // 45 pointer valid, 47:46 pointer way.
+  localparam logic [47:0] POINTER_MASK = {3'b111, 45'b0};
+
+  logic [1:0]       slot_valid;
+  logic [1:0]       slot_pointer;         // pointer-only write
+  logic [1:0][7:0]  slot_index;
+  logic [1:0][47:0] slot_data;
+  logic [1:0][3:0]  slot_age;
+  logic [7:0]       update_index;
+  logic [47:0]      update_data;
+  logic [47:0]      pointer_data;
+  logic             drain_second;
+  logic [1:0]       drained;
+  logic [1:0]       after_drain;
+  logic [1:0]       update_match;
+  logic [1:0]       update_place;
+  logic [1:0]       after_update;
+  logic [1:0]       pointer_match;
+  logic [1:0]       pointer_place;
+  logic             pointer_drop;
+  logic             update_hit_f1;
+
+  // CAPTURE
+  always_ff @(posedge clk_fetch or negedge rst_n) begin
+    if (!rst_n) begin
+      f2_entry <= '0;
+    end else if (capture) begin
+      f2_entry <= read_data;
+    end
+  end
+
+  // WRITE DATA
+  assign update_index = update_pc[10:3];
+  assign update_data  = update_clear ? '0 : {3'b000, update_target, update_type, update_slot, update_pc[19:11], 1'b1};
+  assign pointer_data = {pointer_way, 1'b1, 45'b0};
+
+  // DRAIN
+  // The older entry drains first, so the age rule always frees the entry that forced it.
+  assign drain_second = slot_valid[1] && (!slot_valid[0] || slot_age[1] > slot_age[0]);
+  assign queue_valid  = |slot_valid;
+  assign queue_index  = drain_second ? slot_index[1] : slot_index[0];
+  assign queue_data   = drain_second ? slot_data[1] : slot_data[0];
+  assign queue_mask   = (drain_second ? slot_pointer[1] : slot_pointer[0]) ? POINTER_MASK : '1;
+  assign queue_full   = &slot_valid;
+  assign queue_aged   = (slot_valid[0] && slot_age[0] == 4'd15) || (slot_valid[1] && slot_age[1] == 4'd15);
+
+  assign drained     = written ? (drain_second ? 2'b10 : 2'b01) : 2'b00;
+  assign after_drain = slot_valid & ~drained;
+
+  // PLACEMENT
+  // An index is queued once. A later execute write replaces it, and a pointer
+  // write never replaces an execute write. A full queue drains in the same
+  // cycle, so an execute write always finds a place.
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      update_match[s]  = after_drain[s] && slot_index[s] == update_index;
+    end
+    if (!update_write) begin
+      update_place = 2'b00;
+    end else if (|update_match) begin
+      update_place = update_match;
+    end else if (!after_drain[0]) begin
+      update_place = 2'b01;
+    end else begin
+      update_place = 2'b10;
+    end
+    after_update = after_drain | update_place;
+
+    for (int s = 0; s < 2; s++) begin
+      pointer_match[s] = after_update[s] && slot_index[s] == pointer_index && !update_place[s];
+    end
+    pointer_drop = (update_write && update_index == pointer_index)
+                || (|(pointer_match & ~slot_pointer));
+    if (!pointer_write || pointer_drop) begin
+      pointer_place = 2'b00;
+    end else if (|pointer_match) begin
+      pointer_place = pointer_match;
+    end else if (!after_update[0]) begin
+      pointer_place = 2'b01;
+    end else if (!after_update[1]) begin
+      pointer_place = 2'b10;
+    end else begin
+      pointer_place = 2'b00;
+    end
+  end
+
+  always_ff @(posedge clk_predict or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_valid   <= '0;
+      slot_pointer <= '0;
+      slot_index   <= '0;
+      slot_data    <= '0;
+      slot_age     <= '0;
+    end else if (clear) begin
+      slot_valid <= '0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        if (update_place[s]) begin
+          slot_valid[s]   <= 1'b1;
+          slot_pointer[s] <= 1'b0;
+          slot_index[s]   <= update_index;
+          slot_data[s]    <= update_data;
+          if (!update_match[s]) begin
+            slot_age[s] <= '0;
+          end
+        end else if (pointer_place[s]) begin
+          slot_valid[s]   <= 1'b1;
+          slot_pointer[s] <= 1'b1;
+          slot_index[s]   <= pointer_index;
+          slot_data[s]    <= pointer_data;
+          if (!pointer_match[s]) begin
+            slot_age[s] <= '0;
+          end
+        end else begin
+          slot_valid[s] <= after_drain[s];
+          if (after_drain[s] && fetch_issued && slot_age[s] != 4'd15) begin
+            slot_age[s] <= slot_age[s] + 4'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // QUEUE-HIT SUPPRESSION
+  // Computed in F1 and registered, so the compare stays out of the next-fetch loop.
+  assign update_hit_f1 = update_write && update_index == f1_index;
+
+  always_ff @(posedge clk_fetch or negedge rst_n) begin
+    if (!rst_n) begin
+      f2_ignore <= 1'b0;
+    end else if (f1_valid) begin
+      f2_ignore <= update_hit_f1
+                || (slot_valid[0] && !slot_pointer[0] && slot_index[0] == f1_index)
+                || (slot_valid[1] && !slot_pointer[1] && slot_index[1] == f1_index);
+    end
+  end
+
+endmodule

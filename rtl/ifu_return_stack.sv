@@ -1,0 +1,102 @@
+// Eight-entry return stack with the way of each return line.
+module ifu_return_stack (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // F2 PREDICTION
+  input  logic        push_valid,
+  input  logic [31:1] push_pc,
+  input  logic        push_way_valid,
+  input  logic [1:0]  push_way,
+  input  logic        pop_valid,
+
+  // RESTORE FROM EXECUTE
+  input  logic        restore_valid,
+  input  logic [2:0]  restore_ptr,
+  input  logic        restore_call,
+  input  logic        restore_return,
+  input  logic [31:1] restore_pc,           // return address of the restoring call
+
+  // STATE
+  output logic [2:0]  ptr,
+  output logic [31:1] top_pc,
+  output logic        top_way_valid,
+  output logic [1:0]  top_way
+);
+
+  // The pointer names the top entry. A push writes the entry above it and moves up.
+  logic [31:1] entry_pc [8];
+  logic        entry_way_valid [8];
+  logic [1:0]  entry_way [8];
+  logic [2:0]  ptr_next;
+  logic        write_valid;
+  logic [2:0]  write_index;
+  logic [31:1] write_pc;
+  logic        write_way_valid;
+  logic [1:0]  write_way;
+
+  // NEXT POINTER AND WRITE
+  always_comb begin
+    ptr_next        = ptr;
+    write_valid     = 1'b0;
+    write_index     = ptr + 3'd1;
+    write_pc        = push_pc;
+    write_way_valid = push_way_valid;
+    write_way       = push_way;
+    if (restore_valid) begin
+      ptr_next = restore_ptr;
+      if (restore_call) begin
+        ptr_next        = restore_ptr + 3'd1;
+        write_valid     = 1'b1;
+        write_index     = restore_ptr + 3'd1;
+        write_pc        = restore_pc;
+        write_way_valid = 1'b0;
+      end else if (restore_return) begin
+        ptr_next = restore_ptr - 3'd1;
+      end
+    end else if (push_valid) begin
+      ptr_next    = ptr + 3'd1;
+      write_valid = 1'b1;
+    end else if (pop_valid) begin
+      ptr_next = ptr - 3'd1;
+    end
+  end
+
+  // ENTRIES
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 8; i++) begin
+        entry_pc[i]        <= '0;
+        entry_way_valid[i] <= 1'b0;
+        entry_way[i]       <= '0;
+      end
+    end else if (write_valid) begin
+      entry_pc[write_index]        <= write_pc;
+      entry_way_valid[write_index] <= write_way_valid;
+      entry_way[write_index]       <= write_way;
+    end
+  end
+
+  // POINTER AND TOP
+  // The top is kept in its own register so that F2 reads it without a mux.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ptr           <= '0;
+      top_pc        <= '0;
+      top_way_valid <= 1'b0;
+      top_way       <= '0;
+    end else begin
+      ptr <= ptr_next;
+      if (write_valid && write_index == ptr_next) begin
+        top_pc        <= write_pc;
+        top_way_valid <= write_way_valid;
+        top_way       <= write_way;
+      end else begin
+        top_pc        <= entry_pc[ptr_next];
+        top_way_valid <= entry_way_valid[ptr_next];
+        top_way       <= entry_way[ptr_next];
+      end
+    end
+  end
+
+endmodule
