@@ -630,8 +630,12 @@ class FetchUnit:
         else:
             self.counts["btb_reads"] += 1
             index = btb_index(fetch.pc)
-            queued = any(w.execute and w.index == index for w in self.write_queue)
-            fetch.btb_entry = None if queued else self.btb[index]
+            fetch.btb_entry = self.btb[index]
+
+            # forward queued execute writes, youngest last
+            for write in self.write_queue:
+                if write.execute and write.index == index:
+                    fetch.btb_entry = write.entry
         self.in_flight.append(fetch)
         self.next_fetch = self._sequential(fetch)
 
@@ -832,9 +836,7 @@ class FetchUnit:
             return
         branch = base + 2 * entry.slot if taken else None
         if taken and branch == loop.branch and target == loop.target:
-            # Filtering waits while an execute write is queued. Filter cycles drain the queue early,
-            # and by the queue rule that would change predictions against an unfiltered run.
-            if loop.state == loop.TRAIN and not any(write.execute for write in self.write_queue):
+            if loop.state == loop.TRAIN:
                 loop.state = loop.FILTER
                 loop.events.append((cycle, "filter", hex(loop.end)))
         elif taken and not loop.start <= (target & ~7) <= loop.end:

@@ -278,10 +278,67 @@ def test_aliased_entry_inside_32bit_instruction_is_cleared():
     assert clears == [(0x3002, "clear 0x3002")]
 
 
-def test_queued_execute_write_hides_its_entry():
-    model = run(simple_loop(50, 6), "end")
-    assert model.counts["redirects"] == 50
-    assert model.counts["predicted_taken"] == 0
+def test_short_loop_is_predicted_from_the_write_queue():
+    program = simple_loop(50, 6)
+    branch = program.labels["end"] - 4
+    index = ifu.btb_index(branch)
+    model = run(program, "end")
+    causes = [cause for _, _, cause in model.execute.log]
+    assert causes[-1] == f"mispredict {branch:#x}"
+    assert causes.count(f"mispredict {branch:#x}") <= 12
+    assert model.counts["predicted_taken"] >= 38
+
+    # The loop is too short to give its write a free cycle, so the branch must hit in the queue.
+    unit = ifu.FetchUnit(ifu.Memory(program.words()), program.trace("end"))
+    issue, loop_step = unit._issue, unit._loop_step
+    forwarded, filtered = [], []
+
+    def issue_spy(fetch, cycle):
+        issue(fetch, cycle)
+        if fetch.pc & ~7 == branch & ~7 and unit.btb[index] is None and fetch.btb_entry is not None:
+            forwarded.append(cycle)
+
+    def loop_spy(cycle, *step):
+        state = unit.loop.state
+        loop_step(cycle, *step)
+        if state == unit.loop.TRAIN and unit.loop.state == unit.loop.FILTER:
+            filtered.append(any(write.execute for write in unit.write_queue))
+
+    unit._issue, unit._loop_step = issue_spy, loop_spy
+    unit.run()
+    assert forwarded
+    assert any(filtered)
+
+
+def test_write_queue_forwarding_rules():
+    address = 0x2008
+    index = ifu.btb_index(address)
+    stored = ifu.BtbEntry(ifu.btb_tag(address), 3, JUMP, 0x3000, way=2)
+    older = ifu.BtbEntry(ifu.btb_tag(address), 3, JUMP, 0x3400)
+    younger = ifu.BtbEntry(ifu.btb_tag(address), 1, CONDITIONAL, 0x2000)
+    program = straight_line(4)
+    model = ifu.FetchUnit(ifu.Memory(program.words()), program.trace("end"))
+    model.btb[index] = stored
+
+    def fetched():
+        fetch = ifu.Fetch(address, "redirect")
+        model._issue(fetch, 0)
+        return fetch.btb_entry
+
+    model._queue_pointer_write(index, 1)
+    assert fetched() == stored
+
+    model._queue_execute_write(address, older)
+    model._queue_execute_write(address, younger)
+    assert fetched() == younger
+    model._write_btb(0)
+    assert model.btb[index] == older and fetched() == younger
+
+    model._queue_execute_write(address, None)
+    assert fetched() is None
+    model._write_btb(0)
+    model._write_btb(0)
+    assert model.btb[index] is None and fetched() is None
 
 
 def test_error_beat_held_in_line_buffer():
