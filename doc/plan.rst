@@ -174,9 +174,11 @@ hazard:
 
 - execute sends a clear update (`ex_update_clear`) with the redirect whenever
   a predicted-taken slot ends no branch, which writes an invalid entry,
-- a fetch whose index has an execute write still in the queue ignores the
-  entry it read and is predicted not taken, so a removed entry cannot hit
-  while its clear waits in the queue.
+- a fetch whose index has an execute write still in the queue takes the
+  queued entry in place of the one it read, so a removed entry cannot hit
+  while its clear waits in the queue and a rewritten branch is predicted from
+  its next fetch on. A fetch predicted from the BTT forwards too, which keeps
+  the stream equal with the filter on and off.
 
 Loop filter
 -----------

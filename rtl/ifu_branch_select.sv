@@ -8,7 +8,6 @@ module ifu_branch_select (
   input  logic [19:11] f2_partial_tag,
   input  logic [2:1]  f2_start,             // first halfword of the fetch
   input  logic        f2_btb_read,          // low when the entry comes from the BTT
-  input  logic        f2_ignore,
   input  logic [47:0] btb_entry,
   input  logic        btt_hit,
   input  logic [1:0]  btt_slot,
@@ -53,7 +52,7 @@ module ifu_branch_select (
   logic [1:0] pointer_way;
 
   // BTB ENTRY
-  assign btb_hit           = f2_btb_read && !f2_ignore && btb_entry[0] && btb_entry[9:1] == f2_partial_tag;
+  assign btb_hit           = f2_btb_read && btb_entry[0] && btb_entry[9:1] == f2_partial_tag;
   assign btb_slot          = btb_entry[11:10];
   assign btb_type          = btb_entry[13:12];
   assign btb_target        = btb_entry[44:14];
@@ -63,7 +62,7 @@ module ifu_branch_select (
   // SOURCE SELECT
   assign slot       = f2_btb_read ? btb_slot : btt_slot;
   assign entry_type = f2_btb_read ? btb_type : btt_type;
-  assign entry_hit  = btb_hit || (!f2_btb_read && !f2_ignore && btt_hit);
+  assign entry_hit  = btb_hit || (!f2_btb_read && btt_hit);
 
   // DIRECTION
   assign hit         = cfg_predict_enable && entry_hit && slot >= f2_start;

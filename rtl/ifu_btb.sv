@@ -1,4 +1,4 @@
-// BTB capture register, queue-hit suppression and the two-entry BTB write queue.
+// BTB capture register, write forwarding and the two-entry BTB write queue.
 module ifu_btb (
   input  logic        clk_fetch,
   input  logic        clk_predict,
@@ -6,14 +6,14 @@ module ifu_btb (
   input  logic        clear,                // invalidate walk starting or running
 
   // CAPTURE
-  input  logic        capture,
+  input  logic        capture,              // the F1 fetch read the BTB
   input  logic [47:0] read_data,
   output logic [47:0] f2_entry,
 
-  // QUEUE-HIT SUPPRESSION
+  // FORWARDING
   input  logic        f1_valid,
   input  logic [10:3] f1_index,
-  output logic        f2_ignore,
+  output logic        f2_btb_source,        // F2 entry comes from the BTB or a queued write
 
   // EXECUTE WRITE
   input  logic        update_write,
@@ -60,14 +60,19 @@ module ifu_btb (
   logic [1:0]       pointer_match;
   logic [1:0]       pointer_place;
   logic             pointer_drop;
-  logic             update_hit_f1;
+  logic [47:0]      captured_entry;
+  logic [1:0]       forward_slot;
+  logic             forward_hit;
+  logic [44:0]      forward_data;
+  logic             f2_forward;
+  logic [44:0]      f2_forward_entry;
 
   // CAPTURE
   always_ff @(posedge clk_fetch or negedge rst_n) begin
     if (!rst_n) begin
-      f2_entry <= '0;
+      captured_entry <= '0;
     end else if (capture) begin
-      f2_entry <= read_data;
+      captured_entry <= read_data;
     end
   end
 
@@ -163,18 +168,46 @@ module ifu_btb (
     end
   end
 
-  // QUEUE-HIT SUPPRESSION
-  // Computed in F1 and registered, so the compare stays out of the next-fetch loop.
-  assign update_hit_f1 = update_write && update_index == f1_index;
+  // FORWARDING
+  // The F1 index is compared with the queue and with the write entering it, so F2
+  // keeps a single mux ahead of its compare. The entering write is the youngest,
+  // and the queue holds at most one execute write for an index. Execute writes
+  // carry no pointer, so bits 47:45 are not kept.
+  for (genvar s = 0; s < 2; s++) begin : g_forward
+    assign forward_slot[s] = slot_valid[s] && !slot_pointer[s] && slot_index[s] == f1_index;
+  end
+
+  always_comb begin
+    if (update_write && update_index == f1_index) begin
+      forward_hit  = 1'b1;
+      forward_data = update_data[44:0];
+    end else if (forward_slot[0]) begin
+      forward_hit  = 1'b1;
+      forward_data = slot_data[0][44:0];
+    end else begin
+      forward_hit  = forward_slot[1];
+      forward_data = slot_data[1][44:0];
+    end
+  end
 
   always_ff @(posedge clk_fetch or negedge rst_n) begin
     if (!rst_n) begin
-      f2_ignore <= 1'b0;
+      f2_forward    <= 1'b0;
+      f2_btb_source <= 1'b0;
     end else if (f1_valid) begin
-      f2_ignore <= update_hit_f1
-                || (slot_valid[0] && !slot_pointer[0] && slot_index[0] == f1_index)
-                || (slot_valid[1] && !slot_pointer[1] && slot_index[1] == f1_index);
+      f2_forward    <= forward_hit;
+      f2_btb_source <= capture || forward_hit;
     end
   end
+
+  always_ff @(posedge clk_fetch or negedge rst_n) begin
+    if (!rst_n) begin
+      f2_forward_entry <= '0;
+    end else if (f1_valid && forward_hit) begin
+      f2_forward_entry <= forward_data;
+    end
+  end
+
+  assign f2_entry = f2_forward ? {3'b000, f2_forward_entry} : captured_entry;
 
 endmodule

@@ -103,7 +103,6 @@ module ifu_core #(
   logic        f2_valid;
   logic [31:1] f2_pc;
   logic [3:0]  f2_ways;
-  logic        f2_btb_read;
   logic [1:0]  f2_pointer_kind;
   logic [7:0]  f2_pointer_index;
   logic [1:0]  f2_pointer_way;
@@ -131,7 +130,7 @@ module ifu_core #(
 
   // PREDICTION
   logic [47:0] btb_entry;
-  logic        f2_ignore;
+  logic        f2_btb_source;
   logic        btb_hit;
   logic [1:0]  btb_slot;
   logic [1:0]  btb_type;
@@ -332,6 +331,7 @@ module ifu_core #(
     .target_ways                 (target_ways),
     .target_btb_read             (target_btb_read),
     .target_pointer_write        (target_pointer_write),
+    .f2_btb_read                 (f2_btb_source),
     .fetch_packet                (fetch_packet),
     .next_packet_trained         (next_packet_trained),
     .f1_valid                    (f1_valid),
@@ -341,7 +341,6 @@ module ifu_core #(
     .f2_valid                    (f2_valid),
     .f2_pc                       (f2_pc),
     .f2_ways                     (f2_ways),
-    .f2_btb_read                 (f2_btb_read),
     .f2_pointer_kind             (f2_pointer_kind),
     .f2_pointer_index            (f2_pointer_index),
     .f2_pointer_way              (f2_pointer_way),
@@ -445,7 +444,7 @@ module ifu_core #(
     .f2_entry      (btb_entry),
     .f1_valid      (f1_valid),
     .f1_index      (f1_packet[10:3]),
-    .f2_ignore     (f2_ignore),
+    .f2_btb_source (f2_btb_source),
     .update_write  (update_write),
     .update_pc     (update_pc[19:3]),
     .update_slot   (update_slot),
@@ -472,8 +471,7 @@ module ifu_core #(
     .filter_active          (filter_active),
     .f2_partial_tag         (f2_pc[19:11]),
     .f2_start               (f2_pc[2:1]),
-    .f2_btb_read            (f2_btb_read),
-    .f2_ignore              (f2_ignore),
+    .f2_btb_read            (f2_btb_source),
     .btb_entry              (btb_entry),
     .btt_hit                (btt_hit),
     .btt_slot               (btt_slot),
@@ -578,8 +576,7 @@ module ifu_core #(
     .f2_btt_target_trained  (btt_target_trained),
     .f2_commit              (f2_commit),
     .f2_packet              (f2_pc[31:3]),
-    .f2_btb_read            (f2_btb_read),
-    .f2_ignore              (f2_ignore),
+    .f2_btb_read            (f2_btb_source),
     .btb_hit                (btb_hit),
     .btb_slot               (btb_slot),
     .btb_type               (btb_type),

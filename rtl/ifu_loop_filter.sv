@@ -27,8 +27,7 @@ module ifu_loop_filter #(
   // F2 TRAINING
   input  logic        f2_commit,
   input  logic [31:3] f2_packet,
-  input  logic        f2_btb_read,
-  input  logic        f2_ignore,
+  input  logic        f2_btb_read,          // BTB entry or forwarded queued write
   input  logic        btb_hit,
   input  logic [1:0]  btb_slot,
   input  logic [1:0]  btb_type,
@@ -165,8 +164,8 @@ module ifu_loop_filter #(
   end
 
   // F2 TRAINING
-  // Only BTB reads train, and a suppressed read leaves its packet untrained so
-  // that a queued execute write is seen once it lands.
+  // Only BTB reads train. A forwarded queued write counts as a read, because the
+  // BTB holds the same entry once the queue drains.
   assign target_distance = btb_target[31:3] - loop_start;
   assign target_inside   = inside_body(target_distance, loop_span);
 
@@ -188,7 +187,7 @@ module ifu_loop_filter #(
     end
   end
 
-  assign insert_valid = state != STATE_IDLE && f2_commit && f2_inside && f2_btb_read && !f2_ignore && btb_hit;
+  assign insert_valid = state != STATE_IDLE && f2_commit && f2_inside && f2_btb_read && btb_hit;
   assign table_full   = insert_valid && insert_place == '0;
 
   // LOOP DETECTION
@@ -233,7 +232,7 @@ module ifu_loop_filter #(
       if (loop_found) begin
         trained <= '0;
       end
-    end else if (f2_commit && f2_inside && f2_btb_read && !f2_ignore) begin
+    end else if (f2_commit && f2_inside && f2_btb_read) begin
       trained[f2_offset] <= 1'b1;
     end
   end

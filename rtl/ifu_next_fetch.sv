@@ -60,6 +60,7 @@ module ifu_next_fetch (
   input  logic [3:0]       target_ways,
   input  logic             target_btb_read,
   input  logic             target_pointer_write,
+  input  logic             f2_btb_read,          // F2 entry from the BTB or a forwarded write
 
   // LOOP FILTER
   output logic [31:3]      fetch_packet,
@@ -73,7 +74,6 @@ module ifu_next_fetch (
   output logic             f2_valid,
   output logic [31:1]      f2_pc,
   output logic [3:0]       f2_ways,
-  output logic             f2_btb_read,
   output logic [1:0]       f2_pointer_kind,
   output logic [7:0]       f2_pointer_index,
   output logic [1:0]       f2_pointer_way,
@@ -114,7 +114,6 @@ module ifu_next_fetch (
   // F1 REGISTERS
   logic [31:1] f1_pc;
   logic [3:0]  f1_ways;
-  logic        f1_btb_read;
   logic [1:0]  f1_pointer_kind;
   logic [7:0]  f1_pointer_index;
   logic [1:0]  f1_pointer_way;
@@ -277,7 +276,6 @@ module ifu_next_fetch (
     if (!rst_n) begin
       f1_pc            <= '0;
       f1_ways          <= '0;
-      f1_btb_read      <= 1'b0;
       f1_pointer_kind  <= POINTER_NONE;
       f1_pointer_index <= '0;
       f1_pointer_way   <= '0;
@@ -287,7 +285,6 @@ module ifu_next_fetch (
     end else if (issue) begin
       f1_pc            <= f0_pc;
       f1_ways          <= f0_ways;
-      f1_btb_read      <= f0_btb_read;
       f1_pointer_kind  <= f0_pointer_kind;
       f1_pointer_index <= f0_pointer_index;
       f1_pointer_way   <= f0_pointer_way;
@@ -310,14 +307,12 @@ module ifu_next_fetch (
     if (!rst_n) begin
       f2_pc            <= '0;
       f2_ways          <= '0;
-      f2_btb_read      <= 1'b0;
       f2_pointer_kind  <= POINTER_NONE;
       f2_pointer_index <= '0;
       f2_pointer_way   <= '0;
     end else if (f1_valid) begin
       f2_pc            <= f1_pc;
       f2_ways          <= f1_ways;
-      f2_btb_read      <= f1_btb_read;
       f2_pointer_kind  <= f1_pointer_kind;
       f2_pointer_index <= f1_pointer_index;
       f2_pointer_way   <= f1_pointer_way;
