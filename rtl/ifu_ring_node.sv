@@ -77,7 +77,6 @@ module ifu_ring_node (
   logic       addressed;
   logic [3:0] command;
   logic [3:0] argument;                 // bits 7 to 4 are not used by any command
-  logic       status_byte;
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
@@ -94,8 +93,6 @@ module ifu_ring_node (
       end
     end
   end
-
-  assign status_byte = ring_in_valid && addressed && position == 3'd2;
 
   // COMMAND DECODE
   logic [3:0] command_event;
@@ -135,14 +132,32 @@ module ifu_ring_node (
     end
   end
 
+  // STATUS BYTE
+  // The ring inputs are read only inside clocked blocks, never through a
+  // decode net, so every register takes the same byte even when the inputs
+  // change in the time step of the clock edge. The status byte's decisions
+  // are registered and act one cycle later.
+  logic [3:0] accepted;                 // events answered done
+  logic       write_config;
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      accepted     <= 4'b0000;
+      write_config <= 1'b0;
+    end else if (ring_in_valid && addressed && position == 3'd2) begin
+      accepted     <= status == STATUS_DONE ? command_event : 4'b0000;
+      write_config <= command == COMMAND_WRITE_CONFIG;
+    end else begin
+      accepted     <= 4'b0000;
+      write_config <= 1'b0;
+    end
+  end
+
   // CONFIGURATION WORD
   // A write is always taken and only marks the word as pending. The transfer
   // register below is loaded when the channel is free, so it stays stable
   // while its request is up and the core always ends with the latest word.
   logic [3:0] config_word;
-  logic       write_config;
-
-  assign write_config = status_byte && command == COMMAND_WRITE_CONFIG;
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
@@ -158,11 +173,9 @@ module ifu_ring_node (
   logic [3:0] start;
   logic       config_pending;
   logic       send_config;
-  logic       accepted;
 
-  assign accepted    = status_byte && status == STATUS_DONE && command_event != 4'b0000;
   assign send_config = config_pending && !busy[EVENT_CONFIG] && !core_in_reset;
-  assign start       = (command_event & {4{accepted}}) | {3'b000, send_config};
+  assign start       = accepted | {3'b000, send_config};
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
@@ -223,8 +236,8 @@ module ifu_ring_node (
       answer_config   <= 1'b0;
       answer_snapshot <= 1'b0;
     end else if (ring_in_valid && position == 3'd2) begin
-      answer_config   <= status_byte && command == COMMAND_READ_CONFIG;
-      answer_snapshot <= status_byte && command == COMMAND_READ_SNAPSHOT && status == STATUS_DONE;
+      answer_config   <= addressed && command == COMMAND_READ_CONFIG;
+      answer_snapshot <= addressed && command == COMMAND_READ_SNAPSHOT && status == STATUS_DONE;
     end
   end
 
@@ -260,7 +273,7 @@ module ifu_ring_node (
     end else begin
       ring_out_valid <= ring_in_valid;
       if (ring_in_valid) begin
-        if (status_byte) begin
+        if (addressed && position == 3'd2) begin
           ring_out_data <= status;
         end else if (addressed && position >= 3'd3) begin
           ring_out_data <= answer_byte;
