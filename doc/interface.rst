@@ -94,7 +94,13 @@ t+1 `dec_valid` is low until the first packet of the new path, and at the end of
 t+1 the queue and every fetch in flight are discarded. A packet taken in cycle t
 itself (with `dec_valid` and `dec_ready` high) is older than the redirect, and
 decode discards it. The new path's first packet is at decode in cycle t+4 when it
-hits in the cache, so the redirect-to-packet latency is four cycles.
+hits in the cache, so the redirect-to-packet latency is four cycles. It is five
+in two cases, never more on a hit:
+
+- the redirect targets the second packet of a line whose refill has written
+  only its first packet, and waits for the second write;
+- execute writes to the BTB in two consecutive cycles and the second comes with
+  the redirect, which waits one cycle for the write queue to drain.
 
 The redirect is held until fetch takes it. During the reset walk and the
 invalidate walk it waits for the walk to end, with `dec_valid` low. A later

@@ -6,6 +6,7 @@ module ifu_branch_select (
 
   // F2 FETCH
   input  logic [19:11] f2_partial_tag,
+  input  logic [10:3]  f2_index,
   input  logic [2:1]  f2_start,             // first halfword of the fetch
   input  logic        f2_btb_read,          // low when the entry comes from the BTT
   input  logic [47:0] btb_entry,
@@ -20,6 +21,9 @@ module ifu_branch_select (
   input  logic [31:1] return_pc,
   input  logic        return_way_valid,
   input  logic [1:0]  return_way,
+  input  logic        return_source_valid,  // the return way came from a sequential pointer
+  input  logic [7:0]  return_source_set,
+  input  logic [1:0]  return_source_way,
 
   // BTB ENTRY FOR THE LOOP FILTER
   output logic        btb_hit,              // valid entry for this packet, any slot
@@ -38,12 +42,17 @@ module ifu_branch_select (
   output logic [31:1] target_pc,
   output logic [3:0]  target_ways,
   output logic        target_btb_read,
-  output logic        target_pointer_write  // the target's way may be written back to the BTB
+  output logic [1:0]  target_pointer_kind,  // the pointer that names the target's way
+  output logic [7:0]  target_pointer_index,
+  output logic [1:0]  target_pointer_way
 );
 
   localparam logic [1:0] TYPE_CONDITIONAL = 2'd0;
   localparam logic [1:0] TYPE_CALL        = 2'd2;
   localparam logic [1:0] TYPE_RETURN      = 2'd3;
+  localparam logic [1:0] POINTER_NONE     = 2'd0;
+  localparam logic [1:0] POINTER_TAG      = 2'd1;
+  localparam logic [1:0] POINTER_BTB      = 2'd2;
 
   logic [1:0] entry_type;
   logic       entry_hit;
@@ -88,8 +97,26 @@ module ifu_branch_select (
     end
   end
 
-  assign target_ways          = (cfg_way_pointer_enable && pointer_valid) ? 4'(1 << pointer_way) : 4'b1111;
-  assign target_btb_read      = !(filter_active && !f2_btb_read && entry_type != TYPE_RETURN && btt_target_trained);
-  assign target_pointer_write = entry_type != TYPE_RETURN;
+  assign target_ways     = (cfg_way_pointer_enable && pointer_valid) ? 4'(1 << pointer_way) : 4'b1111;
+  assign target_btb_read = !(filter_active && !f2_btb_read && entry_type != TYPE_RETURN && btt_target_trained);
+
+  // POINTER WRITE-BACK
+  // A return never names the BTB pointer. When its way came from the sequential
+  // pointer of the call's line, that tag pointer is the one to write back.
+  always_comb begin
+    if (entry_type != TYPE_RETURN) begin
+      target_pointer_kind  = POINTER_BTB;
+      target_pointer_index = f2_index;
+      target_pointer_way   = '0;
+    end else if (return_source_valid) begin
+      target_pointer_kind  = POINTER_TAG;
+      target_pointer_index = return_source_set;
+      target_pointer_way   = return_source_way;
+    end else begin
+      target_pointer_kind  = POINTER_NONE;
+      target_pointer_index = return_source_set;
+      target_pointer_way   = return_source_way;
+    end
+  end
 
 endmodule

@@ -36,6 +36,7 @@ module ifu_btb (
   output logic [47:0] queue_data,
   output logic [47:0] queue_mask,
   output logic        queue_full,
+  output logic        queue_overflow,       // an execute write arrives with two queued and no drain yet
   output logic        queue_aged
 );
 
@@ -91,13 +92,17 @@ module ifu_btb (
   assign queue_full   = &slot_valid;
   assign queue_aged   = (slot_valid[0] && slot_age[0] == 4'd15) || (slot_valid[1] && slot_age[1] == 4'd15);
 
+  // Execute writes come with redirects, which read the BTB. A redirect that meets
+  // two queued execute writes and brings a third waits for a drain, and a queued
+  // pointer write gives up its place to an execute write.
+  assign queue_overflow = update_write && (&slot_valid) && !(|slot_pointer);
+
   assign drained     = written ? (drain_second ? 2'b10 : 2'b01) : 2'b00;
   assign after_drain = slot_valid & ~drained;
 
   // PLACEMENT
   // An index is queued once. A later execute write replaces it, and a pointer
-  // write never replaces an execute write. A full queue drains in the same
-  // cycle, so an execute write always finds a place.
+  // write never replaces an execute write.
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       update_match[s]  = after_drain[s] && slot_index[s] == update_index;
@@ -108,8 +113,10 @@ module ifu_btb (
       update_place = update_match;
     end else if (!after_drain[0]) begin
       update_place = 2'b01;
-    end else begin
+    end else if (!after_drain[1] || !slot_pointer[0]) begin
       update_place = 2'b10;
+    end else begin
+      update_place = 2'b01;
     end
     after_update = after_drain | update_place;
 

@@ -151,6 +151,9 @@ module ifu_core #(
   logic [31:1] return_pc;
   logic        return_way_valid;
   logic [1:0]  return_way;
+  logic        return_source_valid;
+  logic [7:0]  return_source_set;
+  logic [1:0]  return_source_way;
   logic        predict_taken;
   logic        predict_conditional;
   logic        predict_call;
@@ -159,10 +162,13 @@ module ifu_core #(
   logic [31:1] target_pc;
   logic [3:0]  target_ways;
   logic        target_btb_read;
-  logic        target_pointer_write;
+  logic [1:0]  target_pointer_kind;
+  logic [7:0]  target_pointer_index;
+  logic [1:0]  target_pointer_way;
   logic [31:1] call_return_pc;
   logic        call_return_way_valid;
   logic [1:0]  call_return_way;
+  logic        call_return_source;
   logic        pointer_resolved;
 
   // WRITE QUEUES
@@ -179,6 +185,7 @@ module ifu_core #(
   logic [47:0] btb_queue_mask;
   logic        btb_queue_written;
   logic        btb_queue_full;
+  logic        btb_queue_overflow;
   logic        btb_queue_aged;
 
   // REFILL
@@ -272,7 +279,7 @@ module ifu_core #(
   // because the gate enables follow the requests by a cycle.
   assign walk_start = invalidate_request && !walk_active && clocks_running;
   assign flush      = redirect_arrived || invalidate_request || wfi_request;
-  assign block      = walk_active || invalidate_request || wfi_request || btb_queue_full || !clocks_running;
+  assign block      = walk_active || invalidate_request || wfi_request || !clocks_running;
 
   // UPDATE DECODE
   assign update_write    = update_valid && (update_clear || (update_taken && update_redirect));
@@ -289,6 +296,8 @@ module ifu_core #(
     .flush                       (flush),
     .block                       (block),
     .write_aged                  (btb_queue_aged || tag_pointer_aged),
+    .btb_queue_full              (btb_queue_full),
+    .btb_queue_overflow          (btb_queue_overflow),
     .invalidate_request          (invalidate_request),
     .filter_active               (filter_active),
     .queue_occupied              (queue_occupied[3:1]),
@@ -330,7 +339,9 @@ module ifu_core #(
     .target_pc                   (target_pc),
     .target_ways                 (target_ways),
     .target_btb_read             (target_btb_read),
-    .target_pointer_write        (target_pointer_write),
+    .target_pointer_kind         (target_pointer_kind),
+    .target_pointer_index        (target_pointer_index),
+    .target_pointer_way          (target_pointer_way),
     .f2_btb_read                 (f2_btb_source),
     .fetch_packet                (fetch_packet),
     .next_packet_trained         (next_packet_trained),
@@ -435,33 +446,34 @@ module ifu_core #(
 
   // BTB
   ifu_btb u_btb (
-    .clk_fetch     (clk_fetch),
-    .clk_predict   (clk_predict),
-    .rst_n         (rst_n),
-    .clear         (walk_start || walk_active),
-    .capture       (capture_btb),
-    .read_data     (btb_read_data),
-    .f2_entry      (btb_entry),
-    .f1_valid      (f1_valid),
-    .f1_index      (f1_packet[10:3]),
-    .f2_btb_source (f2_btb_source),
-    .update_write  (update_write),
-    .update_pc     (update_pc[19:3]),
-    .update_slot   (update_slot),
-    .update_type   (update_type),
-    .update_clear  (update_clear),
-    .update_target (update_target),
-    .pointer_write (btb_pointer_write),
-    .pointer_index (f2_pointer_index),
-    .pointer_way   (hit_way),
-    .fetch_issued  (fetch_issued),
-    .written       (btb_queue_written),
-    .queue_valid   (btb_queue_valid),
-    .queue_index   (btb_queue_index),
-    .queue_data    (btb_queue_data),
-    .queue_mask    (btb_queue_mask),
-    .queue_full    (btb_queue_full),
-    .queue_aged    (btb_queue_aged)
+    .clk_fetch      (clk_fetch),
+    .clk_predict    (clk_predict),
+    .rst_n          (rst_n),
+    .clear          (walk_start || walk_active),
+    .capture        (capture_btb),
+    .read_data      (btb_read_data),
+    .f2_entry       (btb_entry),
+    .f1_valid       (f1_valid),
+    .f1_index       (f1_packet[10:3]),
+    .f2_btb_source  (f2_btb_source),
+    .update_write   (update_write),
+    .update_pc      (update_pc[19:3]),
+    .update_slot    (update_slot),
+    .update_type    (update_type),
+    .update_clear   (update_clear),
+    .update_target  (update_target),
+    .pointer_write  (btb_pointer_write),
+    .pointer_index  (f2_pointer_index),
+    .pointer_way    (hit_way),
+    .fetch_issued   (fetch_issued),
+    .written        (btb_queue_written),
+    .queue_valid    (btb_queue_valid),
+    .queue_index    (btb_queue_index),
+    .queue_data     (btb_queue_data),
+    .queue_mask     (btb_queue_mask),
+    .queue_full     (btb_queue_full),
+    .queue_overflow (btb_queue_overflow),
+    .queue_aged     (btb_queue_aged)
   );
 
   // BRANCH SELECT
@@ -470,6 +482,7 @@ module ifu_core #(
     .cfg_way_pointer_enable (cfg_way_pointer_enable),
     .filter_active          (filter_active),
     .f2_partial_tag         (f2_pc[19:11]),
+    .f2_index               (f2_pc[10:3]),
     .f2_start               (f2_pc[2:1]),
     .f2_btb_read            (f2_btb_source),
     .btb_entry              (btb_entry),
@@ -484,6 +497,9 @@ module ifu_core #(
     .return_pc              (return_pc),
     .return_way_valid       (return_way_valid),
     .return_way             (return_way),
+    .return_source_valid    (return_source_valid),
+    .return_source_set      (return_source_set),
+    .return_source_way      (return_source_way),
     .btb_hit                (btb_hit),
     .btb_slot               (btb_slot),
     .btb_type               (btb_type),
@@ -498,7 +514,9 @@ module ifu_core #(
     .target_pc              (target_pc),
     .target_ways            (target_ways),
     .target_btb_read        (target_btb_read),
-    .target_pointer_write   (target_pointer_write)
+    .target_pointer_kind    (target_pointer_kind),
+    .target_pointer_index   (target_pointer_index),
+    .target_pointer_way     (target_pointer_way)
   );
 
   // GSHARE
@@ -520,14 +538,16 @@ module ifu_core #(
 
   // RETURN STACK
   // A call pushes the halfword after its slot with that line's way. When the
-  // return address opens the next line, the way is that line's sequential pointer.
-  assign call_return_pc = {f2_pc[31:3], predict_slot} + 31'd1;
+  // return address opens the next line, the way is that line's sequential pointer,
+  // and the call line's way goes along so that the return can write that pointer.
+  assign call_return_pc     = {f2_pc[31:3], predict_slot} + 31'd1;
+  assign call_return_source = !buffer_hit && predict_slot == 2'd3 && f2_pc[3];
 
   always_comb begin
     if (buffer_hit) begin
       call_return_way_valid = 1'b0;
       call_return_way       = '0;
-    end else if (predict_slot == 2'd3 && f2_pc[3]) begin
+    end else if (call_return_source) begin
       call_return_way_valid = sequential_pointer_valid;
       call_return_way       = sequential_pointer_way;
     end else begin
@@ -537,22 +557,27 @@ module ifu_core #(
   end
 
   ifu_return_stack u_return_stack (
-    .clk            (clk_predict),
-    .rst_n          (rst_n),
-    .push_valid     (f2_commit && predict_taken && predict_call),
-    .push_pc        (call_return_pc),
-    .push_way_valid (call_return_way_valid),
-    .push_way       (call_return_way),
-    .pop_valid      (f2_commit && predict_taken && predict_return),
-    .restore_valid  (restore_valid),
-    .restore_ptr    (update_ras_ptr),
-    .restore_call   (!update_clear && update_type == TYPE_CALL),
-    .restore_return (!update_clear && update_type == TYPE_RETURN),
-    .restore_pc     (restore_pc),
-    .ptr            (ras_ptr),
-    .top_pc         (return_pc),
-    .top_way_valid  (return_way_valid),
-    .top_way        (return_way)
+    .clk               (clk_predict),
+    .rst_n             (rst_n),
+    .push_valid        (f2_commit && predict_taken && predict_call),
+    .push_pc           (call_return_pc),
+    .push_way_valid    (call_return_way_valid),
+    .push_way          (call_return_way),
+    .push_source_valid (call_return_source),
+    .push_source_way   (hit_way),
+    .pop_valid         (f2_commit && predict_taken && predict_return),
+    .restore_valid     (restore_valid),
+    .restore_ptr       (update_ras_ptr),
+    .restore_call      (!update_clear && update_type == TYPE_CALL),
+    .restore_return    (!update_clear && update_type == TYPE_RETURN),
+    .restore_pc        (restore_pc),
+    .ptr               (ras_ptr),
+    .top_pc            (return_pc),
+    .top_way_valid     (return_way_valid),
+    .top_way           (return_way),
+    .top_source_valid  (return_source_valid),
+    .top_source_set    (return_source_set),
+    .top_source_way    (return_source_way)
   );
 
   // LOOP FILTER

@@ -8,6 +8,8 @@ module ifu_next_fetch (
   input  logic             flush,                // redirect arrived, invalidate or WFI
   input  logic             block,                // nothing issues, not even a redirect
   input  logic             write_aged,           // a queued write has waited 16 fetches
+  input  logic             btb_queue_full,       // a full BTB write queue takes the fetch cycle
+  input  logic             btb_queue_overflow,   // an execute write meets two queued ones
   input  logic             invalidate_request,
   input  logic             filter_active,
   input  logic [3:1]       queue_occupied,       // thermometer of queue entries in use
@@ -59,7 +61,9 @@ module ifu_next_fetch (
   input  logic [31:1]      target_pc,
   input  logic [3:0]       target_ways,
   input  logic             target_btb_read,
-  input  logic             target_pointer_write,
+  input  logic [1:0]       target_pointer_kind,
+  input  logic [7:0]       target_pointer_index,
+  input  logic [1:0]       target_pointer_way,
   input  logic             f2_btb_read,          // F2 entry from the BTB or a forwarded write
 
   // LOOP FILTER
@@ -108,7 +112,6 @@ module ifu_next_fetch (
 
   localparam logic [1:0]  POINTER_NONE = 2'd0;
   localparam logic [1:0]  POINTER_TAG  = 2'd1;
-  localparam logic [1:0]  POINTER_BTB  = 2'd2;
   localparam logic [31:0] TAG_POINTER_MASK = 32'h00E0_0000;
 
   // F1 REGISTERS
@@ -125,6 +128,7 @@ module ifu_next_fetch (
   logic [31:1] held_pc;
   logic [3:0]  held_ways;
   logic        held_btb_read;
+  logic        held_follows;                 // held sequential successor of the fetch now in F2
   logic [1:0]  held_pointer_kind;
   logic [7:0]  held_pointer_index;
   logic [1:0]  held_pointer_way;
@@ -141,6 +145,7 @@ module ifu_next_fetch (
   logic        pick_held;
   logic        pick_sequential;
   logic        pick_any;
+  logic        redirect_wait;
   logic        grant_redirect;
   logic        issue;
 
@@ -180,8 +185,12 @@ module ifu_next_fetch (
   // PRIORITY
   assign f2_break      = f2_valid && (f2_stale || f2_taken);
   assign f2_miss_event = f2_valid && f2_miss && !flush;
-  assign normal_go      = !block && !redirect_pending && !line_write_request && !write_aged && credit_ok;
-  assign grant_redirect = redirect_pending && !block && !line_write_locked;
+  assign normal_go     = !block && !redirect_pending && !line_write_request && !write_aged && !btb_queue_full && credit_ok;
+
+  // A redirect goes ahead of queued writes and line writes. It waits a cycle only
+  // to read the unwritten half of a line or to let the BTB queue make room.
+  assign redirect_wait  = (line_write_locked && redirect_pc[11:3] == {line_write_set, 1'b1}) || btb_queue_overflow;
+  assign grant_redirect = redirect_pending && !block && !redirect_wait;
 
   assign pick_replay     = replay_pending;
   assign pick_stale      = !replay_pending && f2_valid && f2_stale;
@@ -231,16 +240,17 @@ module ifu_next_fetch (
                   | (pick_sequential & sequential_btb_read);
     pick_pointer_kind = ({2{pick_replay}} & replay_pointer_kind)
                       | ({2{pick_stale}} & f2_pointer_kind)
-                      | ({2{pick_taken && target_pointer_write}} & POINTER_BTB)
+                      | ({2{pick_taken}} & target_pointer_kind)
                       | ({2{pick_held}} & held_pointer_kind)
                       | ({2{pick_sequential && sequential_head}} & POINTER_TAG);
     pick_pointer_index = ({8{pick_replay}} & replay_pointer_index)
                        | ({8{pick_stale}} & f2_pointer_index)
-                       | ({8{pick_taken}} & f2_pc[10:3])
+                       | ({8{pick_taken}} & target_pointer_index)
                        | ({8{pick_held}} & held_pointer_index)
                        | ({8{pick_sequential}} & f2_pc[11:4]);
     pick_pointer_way = ({2{pick_replay}} & replay_pointer_way)
                      | ({2{pick_stale}} & f2_pointer_way)
+                     | ({2{pick_taken}} & target_pointer_way)
                      | ({2{pick_held}} & held_pointer_way)
                      | ({2{pick_sequential}} & f2_hit_way);
   end
@@ -288,7 +298,7 @@ module ifu_next_fetch (
       f1_pointer_kind  <= f0_pointer_kind;
       f1_pointer_index <= f0_pointer_index;
       f1_pointer_way   <= f0_pointer_way;
-      f1_follows       <= normal_go && pick_sequential;
+      f1_follows       <= normal_go && (pick_sequential || (pick_held && held_follows));
       f1_next_packet   <= next_packet;
       f1_next_trained  <= next_packet_trained;
     end
@@ -321,6 +331,8 @@ module ifu_next_fetch (
 
   // HELD NEXT ADDRESS
   // Keeps the selected candidate when F0 may not issue, so an F2 decision is never lost.
+  // Nothing enters F1 while a candidate is held, so the F2 registers keep the fetch
+  // that a held sequential candidate follows, with its sequential pointer.
   assign held_load = !normal_go && !redirect_pending && !flush && !f2_miss_event
                   && (pick_stale || pick_taken || pick_held || pick_sequential);
 
@@ -337,6 +349,7 @@ module ifu_next_fetch (
       held_pc            <= '0;
       held_ways          <= '0;
       held_btb_read      <= 1'b0;
+      held_follows       <= 1'b0;
       held_pointer_kind  <= POINTER_NONE;
       held_pointer_index <= '0;
       held_pointer_way   <= '0;
@@ -344,6 +357,7 @@ module ifu_next_fetch (
       held_pc            <= pick_pc;
       held_ways          <= pick_ways;
       held_btb_read      <= pick_btb_read;
+      held_follows       <= pick_sequential || (pick_held && held_follows);
       held_pointer_kind  <= pick_pointer_kind;
       held_pointer_index <= pick_pointer_index;
       held_pointer_way   <= pick_pointer_way;
@@ -352,6 +366,8 @@ module ifu_next_fetch (
 
   // DATA MACROS
   // The line write owns its way's macro, and F0 issues no fetch in that cycle.
+  // A redirect may come between the two halves of a line, because it never
+  // reads the half that is still due and every other fetch waits for it.
   assign line_write_go         = line_write_request && !walk_active && !invalidate_request && !grant_redirect;
   assign line_write_way_select = line_write_go ? 4'(1 << line_write_way) : 4'b0000;
   assign data_write_data       = line_write_data;
