@@ -1,6 +1,4 @@
-# Writes a copy of a placed database with three floorplan faults, which the
-# floorplan check must report: a data way turned to R180, an AXI pin moved to
-# the west edge and a cell moved into a macro's halo.
+# A placed database with a data way turned to R180, an AXI pin on the west edge and a cell inside a halo.
 source $::env(IFU_ROOT)/flow/lib/ifu.tcl
 read_db $::env(CHECK_ODB)
 set block [ifu_block]

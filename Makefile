@@ -1,0 +1,63 @@
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+PYTHON ?= python3
+BUILD ?= build/igloo_ifu
+IFU_BUILD = $(BUILD)
+include flow/config.mk
+
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RESULTS = $(BUILD)/results/ihp-sg13g2/igloo_ifu/base
+NETLIST = $(BUILD)/synth/igloo_ifu.v
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk
+
+.PHONY: synth floorplan place cts check-floorplan signoff-early ci-flow picture clean-flow
+
+# SYNTHESIS
+synth: $(NETLIST)
+
+$(NETLIST): $(RTL_FILES) flow/synth.tcl design.json
+	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
+	mkdir -p $(BUILD)/synth
+	DESIGN_NAME=igloo_ifu \
+	SYNTH_SOURCES="$(RTL_FILES)" \
+	SYNTH_NETLIST=$(NETLIST) \
+	SYNTH_REPORTS=$(BUILD)/synth \
+	SYNTH_PERIOD_NS=8.333 \
+	SYNTH_LIBERTY=$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	SYNTH_MACRO_LIBERTY="$(ADDITIONAL_SLOW_LIBS)" \
+	SYNTH_DONT_USE="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
+	TMPDIR=/tmp \
+	yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
+	@grep -A3 "Chip area" $(BUILD)/synth/stat.txt
+
+# IMPLEMENTATION
+# ORFS keeps a database after each stage and restarts from the one that changed.
+floorplan: $(NETLIST)
+	$(ORFS) floorplan
+
+place: $(NETLIST)
+	$(ORFS) place
+
+cts: $(NETLIST)
+	$(ORFS) cts
+
+# CHECKS
+CHECK_ODB ?= $(RESULTS)/3_place.odb
+check-floorplan:
+	CHECK_ODB=$(CHECK_ODB) \
+	SLOW_LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)" \
+	openroad -exit -no_init -threads $(NUM_CORES) -log $(BUILD)/check_floorplan.log scripts/check_floorplan.tcl
+
+EARLY_OUT ?= build/signoff-early
+signoff-early:
+	signoff run signoff/igloo_ifu.toml --early $(RESULTS)/3_place.odb --out $(EARLY_OUT)
+
+ci-flow: place check-floorplan signoff-early
+
+# The placed layout for runs/, generated from the last placement.
+picture:
+	PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE_PNG=runs/placed.png QT_QPA_PLATFORM=offscreen \
+	openroad -exit -no_init scripts/layout_picture.tcl
+
+clean-flow:
+	rm -rf $(BUILD)

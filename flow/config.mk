@@ -1,0 +1,71 @@
+export IFU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export IFU_BUILD ?= build/igloo_ifu
+export IFU_SDC = $(IFU_ROOT)/flow/constraints/igloo_ifu.sdc
+SRAM_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+export DESIGN_NAME = igloo_ifu
+export DESIGN_NICKNAME = igloo_ifu
+export PLATFORM = ihp-sg13g2
+export WORK_HOME = $(IFU_BUILD)
+export NUM_CORES ?= 8
+export PLATFORM_TCL = $(IFU_ROOT)/flow/scripts/setup.tcl
+
+# MACROS
+# Every view of the SRAMs comes from the PDK's own SRAM folder. The 256x32 ships
+# only there, and the platform's copies of the other Liberty files give the
+# output load limit in the wrong unit (6.4e-14 pF).
+DATA_RAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+TAG_RAM = RM_IHPSG13_1P_256x32_c2_bm_bist
+BTB_RAM = RM_IHPSG13_1P_256x48_c2_bm_bist
+SRAMS = $(DATA_RAM) $(TAG_RAM) $(BTB_RAM)
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_REF)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_REF)/gds/$(sram).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_REF)/lib/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_REF)/lib/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_REF)/lib/$(sram)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+export LOAD_ADDITIONAL_FILES = 0
+
+# SYNTHESIS
+# flow/synth.tcl writes the netlist, and the flow starts from it.
+export SYNTH_NETLIST_FILES = $(IFU_BUILD)/synth/igloo_ifu.v
+export SDC_FILE = $(IFU_SDC)
+
+# FLOORPLAN
+# The die follows from the synthesized area in flow/scripts/floorplan.tcl,
+# which replaces the first estimate made from these two settings. The clock
+# tree and repair added 32% to the area of the scanned cells in the first run
+# through the clock tree.
+export CORE_UTILIZATION = 53
+export CORE_ASPECT_RATIO = 0.625
+export IFU_REPAIR_GROWTH = 0.32
+export CORE_MARGIN = 20
+export FOOTPRINT_TCL = $(IFU_ROOT)/flow/scripts/floorplan.tcl
+export MAKE_TRACKS = $(IFU_ROOT)/flow/scripts/tracks.tcl
+export FASTROUTE_TCL = $(IFU_ROOT)/flow/scripts/routing.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export REMOVE_ABC_BUFFERS = 1
+export POST_FLOORPLAN_TCL = $(IFU_ROOT)/flow/scripts/scan_swap.tcl
+export PDN_TCL = $(IFU_ROOT)/flow/scripts/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_PINS_ARGS = -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks
+export POST_GLOBAL_PLACE_TCL = $(IFU_ROOT)/flow/scripts/scan_stitch.tcl
+export POST_RESIZE_TCL = $(IFU_ROOT)/flow/scripts/place.tcl
+export POST_DETAIL_PLACE_TCL = $(IFU_ROOT)/flow/scripts/supply.tcl
+
+# CLOCK TREE
+# The kit's fanout limit of 8 holds on clock nets too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(IFU_ROOT)/flow/scripts/clock.tcl
+export HOLD_SLACK_MARGIN = 0.05
+
+# ROUTING AND FILL
+# Decap cells break the kit's Metal1 rules, so fill uses filler cells alone.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

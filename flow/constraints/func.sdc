@@ -1,0 +1,2 @@
+set ifu_mode func
+source flow/constraints/igloo_ifu.sdc

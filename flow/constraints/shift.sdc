@@ -1,0 +1,2 @@
+set ifu_mode shift
+source flow/constraints/igloo_ifu.sdc

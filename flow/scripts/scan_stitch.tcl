@@ -1,0 +1,2 @@
+stitch_scan_chains
+global_connect
