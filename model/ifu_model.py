@@ -435,7 +435,7 @@ class Execute:
 # FETCH UNIT
 
 class FetchUnit:
-    def __init__(self, memory, trace, btt_depth=32, loop_filter=True, way_pointers=True,
+    def __init__(self, memory, trace, btt_depth=48, loop_filter=True, way_pointers=True,
                  miss_latency=12, execute_delay=1, errors=None, cycle_limit=None):
         if miss_latency < 4:
             raise ModelError("the miss latency must be at least 4 cycles")
@@ -946,7 +946,7 @@ def check(memory, trace, **options):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Packet-level reference model of the Igloo-IFU fetch unit.")
     parser.add_argument("case", help="program path without .mem or .trace")
-    parser.add_argument("--btt-depth", type=int, default=32)
+    parser.add_argument("--btt-depth", type=int, default=48)
     parser.add_argument("--no-loop-filter", action="store_true")
     parser.add_argument("--no-way-pointers", action="store_true")
     parser.add_argument("--miss-latency", type=int, default=12,

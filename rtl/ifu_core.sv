@@ -1,6 +1,6 @@
 // Fetch pipeline, predictors, cache arrays and refill of the fetch unit.
 module ifu_core #(
-  parameter int BTT_DEPTH = 32
+  parameter int BTT_DEPTH = 48
 ) (
   // CLOCKS AND RESET
   input  logic        clk,                    // free running: execute port registers, redirect hold

@@ -1,6 +1,6 @@
 // Loop filter with its trained bits and branch trace table.
 module ifu_loop_filter #(
-  parameter int BTT_DEPTH = 32
+  parameter int BTT_DEPTH = 48
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,6 +1,6 @@
 // Way-predicted instruction fetch unit of the Igloo RV32IMC controller.
 module igloo_ifu #(
-  parameter int BTT_DEPTH = 32
+  parameter int BTT_DEPTH = 48
 ) (
   // CLOCKS AND RESETS
   input  logic        clk,
