@@ -61,3 +61,5 @@ picture:
 
 clean-flow:
 	rm -rf $(BUILD)
+
+include scripts/checks.mk
