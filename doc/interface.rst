@@ -117,7 +117,9 @@ restores the global history and the return stack pointer from it:
 - the stack pointer becomes `ex_update_ras_ptr`, plus one for a call (whose
   return address is written again at that position) and minus one for a return.
 
-A redirect without an update keeps the history and the stack pointer.
+A redirect without an update keeps the history and the stack pointer. A clear
+update restores the history without a shift and the stack pointer unchanged,
+whatever its type, and trains no gshare counter.
 
 Update
 ~~~~~~
@@ -156,6 +158,8 @@ the instruction after the fence, which is held until the walk ends. A burst that
 is open when the walk starts completes on AXI and allocates nothing, so no line
 fetched before the request survives it. A request during a walk starts another
 full walk after the current one. Predictors other than the BTB are kept.
+BTB writes that are queued when the walk starts, or that arrive during it, are
+dropped, since the walk clears every entry.
 
 WFI
 ~~~
@@ -365,6 +369,10 @@ index event counted, one per `clk` cycle at most
 6     fetch whose prediction came from the BTT
 7     predicted-taken packet
 ===== ==============================================================
+
+Events 4 to 6 are counted when F0 issues the fetch, including fetches that are
+squashed later. Event 3 is counted when F2 detects the stale pointer, event 2
+at the address handshake and event 7 when the packet is transferred.
 
 Counters are 32 bits wide and wrap. They count only while the counters enable
 bit is set and reset to zero with `rst_n`. A clear in the same cycle as an event
