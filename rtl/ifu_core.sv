@@ -107,8 +107,11 @@ module ifu_core #(
   logic [7:0]  f2_pointer_index;
   logic [1:0]  f2_pointer_way;
   logic        held_valid;
-  logic [31:3] fetch_packet;
-  logic        next_packet_trained;
+  logic [31:3] base_packet;
+  logic        base_next_trained;
+  logic        f2_next_trained;
+  logic        target_next_trained;
+  logic [31:3] f2_next_packet;
   logic        fetch_issued;
   logic        fetch_four_way;
   logic        fetch_btb;
@@ -343,14 +346,17 @@ module ifu_core #(
     .target_pointer_index        (target_pointer_index),
     .target_pointer_way          (target_pointer_way),
     .f2_btb_read                 (f2_btb_source),
-    .fetch_packet                (fetch_packet),
-    .next_packet_trained         (next_packet_trained),
+    .base_packet                 (base_packet),
+    .base_next_trained           (base_next_trained),
+    .f2_next_trained             (f2_next_trained),
+    .target_next_trained         (target_next_trained),
     .f1_valid                    (f1_valid),
     .f1_packet                   (f1_packet),
     .capture_ways                (capture_ways),
     .capture_btb                 (capture_btb),
     .f2_valid                    (f2_valid),
     .f2_pc                       (f2_pc),
+    .f2_next_packet              (f2_next_packet),
     .f2_ways                     (f2_ways),
     .f2_pointer_kind             (f2_pointer_kind),
     .f2_pointer_index            (f2_pointer_index),
@@ -540,7 +546,8 @@ module ifu_core #(
   // A call pushes the halfword after its slot with that line's way. When the
   // return address opens the next line, the way is that line's sequential pointer,
   // and the call line's way goes along so that the return can write that pointer.
-  assign call_return_pc     = {f2_pc[31:3], predict_slot} + 31'd1;
+  // The packet after F2 comes registered, so the return address needs no adder.
+  assign call_return_pc     = predict_slot == 2'd3 ? {f2_next_packet, 2'b00} : {f2_pc[31:3], predict_slot + 2'd1};
   assign call_return_source = !buffer_hit && predict_slot == 2'd3 && f2_pc[3];
 
   always_comb begin
@@ -588,8 +595,10 @@ module ifu_core #(
     .rst_n                  (rst_n),
     .cfg_loop_filter_enable (cfg_loop_filter_enable),
     .flush                  (flush),
-    .fetch_packet           (fetch_packet),
-    .next_packet_trained    (next_packet_trained),
+    .base_packet            (base_packet),
+    .base_next_trained      (base_next_trained),
+    .f2_next_trained        (f2_next_trained),
+    .target_next_trained    (target_next_trained),
     .f1_valid               (f1_valid),
     .f1_packet              (f1_packet),
     .f2_btt_hit             (btt_hit),

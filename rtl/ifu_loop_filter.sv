@@ -7,9 +7,11 @@ module ifu_loop_filter #(
   input  logic        cfg_loop_filter_enable,
   input  logic        flush,                // redirect, invalidate or WFI
 
-  // F0 ADDRESS
-  input  logic [31:3] fetch_packet,
-  output logic        next_packet_trained,  // for the packet after fetch_packet
+  // F0 TRAINED BITS OF THE NEXT PACKET
+  input  logic [31:3] base_packet,          // redirect, replay, held or sequential candidate
+  output logic        base_next_trained,
+  output logic        f2_next_trained,
+  output logic        target_next_trained,
 
   // F1 LOOKUP
   input  logic        f1_valid,
@@ -51,25 +53,30 @@ module ifu_loop_filter #(
   localparam logic [1:0] STATE_TRAIN  = 2'd1;
   localparam logic [1:0] STATE_FILTER = 2'd2;
 
+  // Body addresses are compared in two parts: the low six packet bits with a
+  // short subtract, and the rest for equality against the loop start's upper
+  // bits or those bits plus one. This keeps 29-bit arithmetic off every path.
   logic [1:0]  state;
   logic [31:3] loop_start;
-  logic [31:3] loop_before;                 // loop start minus one packet
+  logic [31:9] start_upper_plus;            // loop_start[31:9] + 1
+  logic [31:9] start_upper_minus;           // loop_start[31:9] - 1
   logic [5:0]  loop_span;                   // loop end minus loop start, in packets
-  logic [63:0] trained;
+  logic [63:0] trained;                     // by packet address bits 8:3
 
   logic        entry_valid [BTT_DEPTH];
-  logic [5:0]  entry_offset [BTT_DEPTH];
+  logic [5:0]  entry_packet [BTT_DEPTH];    // packet address bits 8:3
   logic [1:0]  entry_slot [BTT_DEPTH];
   logic [1:0]  entry_type [BTT_DEPTH];
   logic [31:1] entry_target [BTT_DEPTH];
   logic        entry_pointer_valid [BTT_DEPTH];
   logic [1:0]  entry_pointer_way [BTT_DEPTH];
   logic        entry_target_inside [BTT_DEPTH];
-  logic [5:0]  entry_target_offset [BTT_DEPTH];
 
-  logic [31:3] next_distance;
-  logic [31:3] f1_distance;
+  logic [8:3]  before_lower;
+  logic [31:9] before_upper;
+  logic [31:9] before_upper_plus;
   logic        f1_inside;
+  logic [5:0]  f1_offset;
   logic [BTT_DEPTH-1:0] f1_match;
   logic        lookup_hit;
   logic [1:0]  lookup_slot;
@@ -78,7 +85,6 @@ module ifu_loop_filter #(
   logic        lookup_pointer_valid;
   logic [1:0]  lookup_pointer_way;
   logic        lookup_target_inside;
-  logic [5:0]  lookup_target_offset;
 
   logic [5:0]  f2_offset;
   logic        f2_inside;
@@ -87,17 +93,32 @@ module ifu_loop_filter #(
   logic [BTT_DEPTH-1:0] insert_place;
   logic        insert_valid;
   logic        table_full;
-  logic [31:3] target_distance;
-  logic        target_inside;
-  logic [29:0] back_distance;
   logic        loop_found;
   logic        loop_closed;
   logic        leave_body;
   logic        body_written;
+  logic [31:9] packet_upper_minus;
+  logic [6:0]  back_lower;
+
+  // INSERT STAGE
+  logic        pending_valid;
+  logic [BTT_DEPTH-1:0] pending_place;
+  logic [5:0]  pending_packet;
+  logic [1:0]  pending_slot;
+  logic [1:0]  pending_type;
+  logic [31:1] pending_target;
+  logic        pending_pointer_valid;
+  logic [1:0]  pending_pointer_way;
+  logic        pending_target_inside;
 
   // BODY RANGE
-  function automatic logic inside_body(input logic [31:3] distance, input logic [5:0] span);
-    return distance[31:9] == '0 && distance[8:3] <= span;
+  // True when packet minus base lies in 0 to span, modulo 2^29.
+  function automatic logic in_range(input logic [31:3] packet, input logic [8:3] base_lower,
+                                    input logic [31:9] base_upper, input logic [31:9] base_upper_plus,
+                                    input logic [5:0] span);
+    logic [6:0] lower;
+    lower = {1'b0, packet[8:3]} - {1'b0, base_lower};
+    return (lower[6] ? packet[31:9] == base_upper_plus : packet[31:9] == base_upper) && lower[5:0] <= span;
   endfunction
 
   function automatic logic index_in_body(input logic [7:0] index, input logic [7:0] start, input logic [5:0] span);
@@ -106,14 +127,26 @@ module ifu_loop_filter #(
     return offset <= {2'b00, span};
   endfunction
 
-  // F0 SEQUENTIAL ADDRESS
-  // Measured from the packet before the loop start, so the F0 address needs one subtract.
-  assign next_distance       = fetch_packet - loop_before;
-  assign next_packet_trained = inside_body(next_distance, loop_span) && trained[next_distance[8:3]];
+  // F0 TRAINED BITS
+  // The next packet lies in the body when the candidate itself lies within the
+  // span of the packet before the loop start. Each candidate comes from a register,
+  // so F0 only selects one of the three bits.
+  assign before_lower      = loop_start[8:3] - 6'd1;
+  assign before_upper      = loop_start[8:3] == '0 ? start_upper_minus : loop_start[31:9];
+  assign before_upper_plus = loop_start[8:3] == '0 ? loop_start[31:9] : start_upper_plus;
+
+  assign base_next_trained = in_range(base_packet, before_lower, before_upper, before_upper_plus, loop_span)
+                          && trained[base_packet[8:3] + 6'd1];
+  assign f2_next_trained = in_range(f2_packet, before_lower, before_upper, before_upper_plus, loop_span)
+                        && trained[f2_packet[8:3] + 6'd1];
+  assign target_next_trained = in_range(f2_target, before_lower, before_upper, before_upper_plus, loop_span)
+                            && trained[f2_target[8:3] + 6'd1];
 
   // F1 LOOKUP
-  assign f1_distance = f1_packet - loop_start;
-  assign f1_inside   = inside_body(f1_distance, loop_span);
+  // Entries are found by packet address bits 8:3, which are unique inside a body
+  // of at most 64 packets, so no offset is needed before the compare.
+  assign f1_inside = in_range(f1_packet, loop_start[8:3], loop_start[31:9], start_upper_plus, loop_span);
+  assign f1_offset = f1_packet[8:3] - loop_start[8:3];
 
   always_comb begin
     lookup_hit           = 1'b0;
@@ -123,9 +156,8 @@ module ifu_loop_filter #(
     lookup_pointer_valid = 1'b0;
     lookup_pointer_way   = '0;
     lookup_target_inside = 1'b0;
-    lookup_target_offset = '0;
     for (int i = 0; i < BTT_DEPTH; i++) begin
-      f1_match[i] = entry_valid[i] && entry_offset[i] == f1_distance[8:3];
+      f1_match[i] = entry_valid[i] && entry_packet[i] == f1_packet[8:3];
       if (f1_match[i]) begin
         lookup_hit           = f1_inside;
         lookup_slot          = lookup_slot | entry_slot[i];
@@ -134,7 +166,6 @@ module ifu_loop_filter #(
         lookup_pointer_valid = lookup_pointer_valid | entry_pointer_valid[i];
         lookup_pointer_way   = lookup_pointer_way | entry_pointer_way[i];
         lookup_target_inside = lookup_target_inside | entry_target_inside[i];
-        lookup_target_offset = lookup_target_offset | entry_target_offset[i];
       end
     end
   end
@@ -151,7 +182,7 @@ module ifu_loop_filter #(
       f2_btt_pointer_way    <= '0;
       f2_btt_target_trained <= 1'b0;
     end else if (f1_valid) begin
-      f2_offset             <= f1_distance[8:3];
+      f2_offset             <= f1_offset;
       f2_inside             <= f1_inside;
       f2_btt_hit            <= lookup_hit;
       f2_btt_slot           <= lookup_slot;
@@ -159,20 +190,19 @@ module ifu_loop_filter #(
       f2_btt_target         <= lookup_target;
       f2_btt_pointer_valid  <= lookup_pointer_valid;
       f2_btt_pointer_way    <= lookup_pointer_way;
-      f2_btt_target_trained <= lookup_target_inside && trained[lookup_target_offset];
+      f2_btt_target_trained <= lookup_target_inside && trained[lookup_target[8:3]];
     end
   end
 
   // F2 TRAINING
   // Only BTB reads train. A forwarded queued write counts as a read, because the
-  // BTB holds the same entry once the queue drains.
-  assign target_distance = btb_target[31:3] - loop_start;
-  assign target_inside   = inside_body(target_distance, loop_span);
-
+  // BTB holds the same entry once the queue drains. The entry is written one cycle
+  // later from the insert stage, which F2 sees as an entry already in place.
   always_comb begin
     for (int i = 0; i < BTT_DEPTH; i++) begin
-      f2_match[i]   = entry_valid[i] && entry_offset[i] == f2_offset;
-      free_entry[i] = !entry_valid[i];
+      f2_match[i]   = (entry_valid[i] && entry_packet[i] == f2_packet[8:3])
+                   || (pending_valid && pending_place[i] && pending_packet == f2_packet[8:3]);
+      free_entry[i] = !entry_valid[i] && !(pending_valid && pending_place[i]);
     end
     insert_place = '0;
     if (|f2_match) begin
@@ -191,29 +221,28 @@ module ifu_loop_filter #(
   assign table_full   = insert_valid && insert_place == '0;
 
   // LOOP DETECTION
-  // A predicted-taken conditional branch or jump back by fewer than 64 packets.
-  assign back_distance = {1'b0, f2_packet} - {1'b0, f2_target};
-  assign loop_found    = f2_commit && f2_taken && f2_loop_type && !back_distance[29] && back_distance[28:6] == '0;
-  assign loop_closed   = f2_commit && f2_taken && f2_inside && f2_offset == loop_span && f2_target == loop_start;
-  assign leave_body    = f2_commit && !f2_inside;
-  assign body_written  = (update_write && index_in_body(update_index, loop_start[10:3], loop_span))
-                      || (pointer_write && index_in_body(pointer_index, loop_start[10:3], loop_span));
+  // A predicted-taken conditional branch or jump back by fewer than 64 packets,
+  // without wrapping below address zero.
+  assign packet_upper_minus = f2_packet[31:9] - 23'd1;
+  assign back_lower         = {1'b0, f2_packet[8:3]} - {1'b0, f2_target[8:3]};
+
+  assign loop_found = f2_commit && f2_taken && f2_loop_type
+                   && (back_lower[6] ? f2_target[31:9] == packet_upper_minus && f2_packet[31:9] != '0
+                                     : f2_target[31:9] == f2_packet[31:9]);
+  assign loop_closed  = f2_commit && f2_taken && f2_inside && f2_offset == loop_span && f2_target == loop_start;
+  assign leave_body   = f2_commit && !f2_inside;
+  assign body_written = (update_write && index_in_body(update_index, loop_start[10:3], loop_span))
+                     || (pointer_write && index_in_body(pointer_index, loop_start[10:3], loop_span));
 
   // STATE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state       <= STATE_IDLE;
-      loop_start  <= '0;
-      loop_before <= '0;
-      loop_span   <= '0;
+      state <= STATE_IDLE;
     end else if (flush || !cfg_loop_filter_enable) begin
       state <= STATE_IDLE;
     end else if (state == STATE_IDLE) begin
       if (loop_found) begin
-        state       <= STATE_TRAIN;
-        loop_start  <= f2_target;
-        loop_before <= f2_target - 29'd1;
-        loop_span   <= back_distance[5:0];
+        state <= STATE_TRAIN;
       end
     end else if (leave_body || body_written || table_full) begin
       state <= STATE_IDLE;
@@ -224,51 +253,105 @@ module ifu_loop_filter #(
 
   assign filter_active = state == STATE_FILTER;
 
+  // LOOP BOUNDS
+  // Loaded in every idle cycle, not only when a loop is found, so that the load
+  // enable is a state bit and not the F2 prediction. Nothing reads the bounds
+  // while the filter is idle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_start        <= '0;
+      start_upper_plus  <= 23'd1;
+      start_upper_minus <= '1;
+      loop_span         <= '0;
+    end else if (state == STATE_IDLE) begin
+      loop_start        <= f2_target;
+      start_upper_plus  <= f2_target[31:9] + 23'd1;
+      start_upper_minus <= f2_target[31:9] - 23'd1;
+      loop_span         <= back_lower[5:0];
+    end
+  end
+
   // TRAINED BITS
+  // Cleared in every idle cycle for the same reason.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       trained <= '0;
     end else if (state == STATE_IDLE) begin
-      if (loop_found) begin
-        trained <= '0;
-      end
+      trained <= '0;
     end else if (f2_commit && f2_inside && f2_btb_read) begin
-      trained[f2_offset] <= 1'b1;
+      trained[f2_packet[8:3]] <= 1'b1;
     end
   end
 
+  // INSERT STAGE
+  // The entry fields load in every cycle and pending_valid qualifies them, so
+  // that no clock gate takes its enable from the F2 hit.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_valid         <= 1'b0;
+      pending_place         <= '0;
+      pending_packet        <= '0;
+      pending_slot          <= '0;
+      pending_type          <= '0;
+      pending_target        <= '0;
+      pending_pointer_valid <= 1'b0;
+      pending_pointer_way   <= '0;
+    end else begin
+      pending_valid         <= insert_valid && insert_place != '0;
+      pending_place         <= insert_place;
+      pending_packet        <= f2_packet[8:3];
+      pending_slot          <= btb_slot;
+      pending_type          <= btb_type;
+      pending_target        <= btb_target;
+      pending_pointer_valid <= btb_pointer_valid;
+      pending_pointer_way   <= btb_pointer_way;
+    end
+  end
+
+  assign pending_target_inside = in_range(pending_target[31:3], loop_start[8:3], loop_start[31:9],
+                                          start_upper_plus, loop_span);
+
   // BRANCH TRACE TABLE
+  // Cleared in every idle cycle, which also drops an insert left from the last loop.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < BTT_DEPTH; i++) begin
-        entry_valid[i]         <= 1'b0;
-        entry_offset[i]        <= '0;
+        entry_valid[i] <= 1'b0;
+      end
+    end else if (state == STATE_IDLE) begin
+      for (int i = 0; i < BTT_DEPTH; i++) begin
+        entry_valid[i] <= 1'b0;
+      end
+    end else if (pending_valid) begin
+      for (int i = 0; i < BTT_DEPTH; i++) begin
+        if (pending_place[i]) begin
+          entry_valid[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < BTT_DEPTH; i++) begin
+        entry_packet[i]        <= '0;
         entry_slot[i]          <= '0;
         entry_type[i]          <= '0;
         entry_target[i]        <= '0;
         entry_pointer_valid[i] <= 1'b0;
         entry_pointer_way[i]   <= '0;
         entry_target_inside[i] <= 1'b0;
-        entry_target_offset[i] <= '0;
       end
-    end else if (state == STATE_IDLE) begin
-      if (loop_found) begin
-        for (int i = 0; i < BTT_DEPTH; i++) begin
-          entry_valid[i] <= 1'b0;
-        end
-      end
-    end else if (insert_valid) begin
+    end else if (pending_valid) begin
       for (int i = 0; i < BTT_DEPTH; i++) begin
-        if (insert_place[i]) begin
-          entry_valid[i]         <= 1'b1;
-          entry_offset[i]        <= f2_offset;
-          entry_slot[i]          <= btb_slot;
-          entry_type[i]          <= btb_type;
-          entry_target[i]        <= btb_target;
-          entry_pointer_valid[i] <= btb_pointer_valid;
-          entry_pointer_way[i]   <= btb_pointer_way;
-          entry_target_inside[i] <= target_inside;
-          entry_target_offset[i] <= target_distance[8:3];
+        if (pending_place[i]) begin
+          entry_packet[i]        <= pending_packet;
+          entry_slot[i]          <= pending_slot;
+          entry_type[i]          <= pending_type;
+          entry_target[i]        <= pending_target;
+          entry_pointer_valid[i] <= pending_pointer_valid;
+          entry_pointer_way[i]   <= pending_pointer_way;
+          entry_target_inside[i] <= pending_target_inside;
         end
       end
     end

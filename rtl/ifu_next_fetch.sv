@@ -67,8 +67,10 @@ module ifu_next_fetch (
   input  logic             f2_btb_read,          // F2 entry from the BTB or a forwarded write
 
   // LOOP FILTER
-  output logic [31:3]      fetch_packet,
-  input  logic             next_packet_trained,
+  output logic [31:3]      base_packet,
+  input  logic             base_next_trained,
+  input  logic             f2_next_trained,
+  input  logic             target_next_trained,
 
   // FETCH REGISTERS
   output logic             f1_valid,
@@ -77,6 +79,7 @@ module ifu_next_fetch (
   output logic             capture_btb,
   output logic             f2_valid,
   output logic [31:1]      f2_pc,
+  output logic [31:3]      f2_next_packet,
   output logic [3:0]       f2_ways,
   output logic [1:0]       f2_pointer_kind,
   output logic [7:0]       f2_pointer_index,
@@ -166,6 +169,7 @@ module ifu_next_fetch (
   logic [7:0]  f0_pointer_index;
   logic [1:0]  f0_pointer_way;
   logic [31:3] next_packet;
+  logic        next_trained;
 
   // MACRO PORTS
   logic [3:0]  line_write_way_select;
@@ -264,9 +268,35 @@ module ifu_next_fetch (
     f0_pointer_way   = {2{normal_go}} & pick_pointer_way;
   end
 
-  assign fetch_packet = f0_pc[31:3];
   assign next_packet  = f0_pc[31:3] + 29'd1;
   assign f1_packet    = f1_pc[31:3];
+
+  // NEXT TRAINED BIT
+  // The loop filter looks up the trained bit of the packet after each registered
+  // candidate, and F0 only selects one. Only a redirect, a refill replay, the held
+  // address or the sequential address can be picked outside a stale replay or a
+  // taken prediction, and each of these is a register, so one lookup serves them.
+  always_comb begin
+    if (redirect_pending) begin
+      base_packet = redirect_pc[31:3];
+    end else if (replay_pending) begin
+      base_packet = replay_pc[31:3];
+    end else if (held_valid) begin
+      base_packet = held_pc[31:3];
+    end else begin
+      base_packet = f1_next_packet;
+    end
+  end
+
+  always_comb begin
+    if (!redirect_pending && pick_stale) begin
+      next_trained = f2_next_trained;
+    end else if (!redirect_pending && pick_taken) begin
+      next_trained = target_next_trained;
+    end else begin
+      next_trained = base_next_trained;
+    end
+  end
 
   // F1 REGISTERS
   // A miss in F2 discards the fetch issued beside it.
@@ -300,7 +330,7 @@ module ifu_next_fetch (
       f1_pointer_way   <= f0_pointer_way;
       f1_follows       <= normal_go && (pick_sequential || (pick_held && held_follows));
       f1_next_packet   <= next_packet;
-      f1_next_trained  <= next_packet_trained;
+      f1_next_trained  <= next_trained;
     end
   end
 
@@ -316,12 +346,14 @@ module ifu_next_fetch (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       f2_pc            <= '0;
+      f2_next_packet   <= '0;
       f2_ways          <= '0;
       f2_pointer_kind  <= POINTER_NONE;
       f2_pointer_index <= '0;
       f2_pointer_way   <= '0;
     end else if (f1_valid) begin
       f2_pc            <= f1_pc;
+      f2_next_packet   <= f1_next_packet;
       f2_ways          <= f1_ways;
       f2_pointer_kind  <= f1_pointer_kind;
       f2_pointer_index <= f1_pointer_index;

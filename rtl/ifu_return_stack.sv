@@ -43,6 +43,14 @@ module ifu_return_stack (
   logic [1:0]  write_way;
   logic        write_source_valid;
   logic [31:1] top_pc_next;
+  logic [7:0]  top_source_set_next;
+  logic        top_from_write;
+  logic [2:0]  read_index;
+  logic [2:0]  restore_index;
+  logic [2:0]  under_index;
+  logic [31:1] read_pc;
+  logic [7:0]  read_source_set;
+  logic [7:0]  push_source_set;
 
   // NEXT POINTER AND WRITE
   always_comb begin
@@ -96,7 +104,43 @@ module ifu_return_stack (
   // The top is kept in its own register so that F2 reads it without a mux.
   // A return address that opens a line came from the sequential pointer of the
   // line before it, whose set is kept ready for the pointer write-back.
-  assign top_pc_next = (write_valid && write_index == ptr_next) ? write_pc : entry_pc[ptr_next];
+  // The entry that can become the top is read from registered pointers, and the
+  // F2 push and pop only pick between that read and the pushed address.
+  assign restore_index = restore_return ? restore_ptr - 3'd1 : restore_ptr;
+  assign under_index   = ptr - 3'd1;
+
+  always_comb begin
+    if (restore_valid) begin
+      top_from_write = restore_call;
+      read_index     = restore_index;
+    end else if (push_valid) begin
+      top_from_write = 1'b1;
+      read_index     = ptr;
+    end else if (pop_valid) begin
+      top_from_write = 1'b0;
+      read_index     = under_index;
+    end else begin
+      top_from_write = 1'b0;
+      read_index     = ptr;
+    end
+  end
+
+  // Late select of the entry read
+  always_comb begin
+    if (restore_valid) begin
+      read_pc = entry_pc[restore_index];
+    end else if (pop_valid) begin
+      read_pc = entry_pc[under_index];
+    end else begin
+      read_pc = entry_pc[ptr];
+    end
+  end
+
+  assign read_source_set = read_pc[11:4] - 8'd1;
+  assign push_source_set = write_pc[11:4] - 8'd1;
+
+  assign top_pc_next         = top_from_write ? write_pc : read_pc;
+  assign top_source_set_next = top_from_write ? push_source_set : read_source_set;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -110,17 +154,17 @@ module ifu_return_stack (
     end else begin
       ptr            <= ptr_next;
       top_pc         <= top_pc_next;
-      top_source_set <= top_pc_next[11:4] - 8'd1;
-      if (write_valid && write_index == ptr_next) begin
+      top_source_set <= top_source_set_next;
+      if (top_from_write) begin
         top_way_valid    <= write_way_valid;
         top_way          <= write_way;
         top_source_valid <= write_source_valid;
         top_source_way   <= push_source_way;
       end else begin
-        top_way_valid    <= entry_way_valid[ptr_next];
-        top_way          <= entry_way[ptr_next];
-        top_source_valid <= entry_source_valid[ptr_next];
-        top_source_way   <= entry_source_way[ptr_next];
+        top_way_valid    <= entry_way_valid[read_index];
+        top_way          <= entry_way[read_index];
+        top_source_valid <= entry_source_valid[read_index];
+        top_source_way   <= entry_source_way[read_index];
       end
     end
   end
