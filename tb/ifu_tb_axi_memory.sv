@@ -48,6 +48,13 @@ module ifu_tb_axi_memory (
 
   logic [1:0]  burst_response [2];
   int          wait_cycles;
+
+  // outputs for the next cycle, applied at the falling edge
+  logic        arready_drive;
+  logic        rvalid_drive;
+  logic        rlast_drive;
+  logic [1:0]  rresp_drive;
+  logic [63:0] rdata_drive;
   bit          held_arvalid = 0;
   logic [31:0] held_araddr;
 
@@ -102,11 +109,11 @@ module ifu_tb_axi_memory (
   // ADDRESS CHANNEL
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      axi_arready <= 1'b0;
-      axi_rvalid <= 1'b0;
-      axi_rlast <= 1'b0;
-      axi_rresp <= OKAY;
-      axi_rdata <= '0;
+      arready_drive <= 1'b0;
+      rvalid_drive <= 1'b0;
+      rlast_drive <= 1'b0;
+      rresp_drive <= OKAY;
+      rdata_drive <= '0;
       burst_open <= 0;
       beats_done <= 0;
       held_arvalid <= 0;
@@ -139,9 +146,9 @@ module ifu_tb_axi_memory (
             break;
           end
         wait_cycles = latency + (latency_jitter > 0 ? next_random() % (latency_jitter + 1) : 0);
-        axi_arready <= 1'b0;
+        arready_drive <= 1'b0;
       end else begin
-        axi_arready <= !burst_open && (next_random() % 100 >= arready_stall_percent);
+        arready_drive <= !burst_open && (next_random() % 100 >= arready_stall_percent);
       end
 
       // DATA CHANNEL
@@ -149,8 +156,8 @@ module ifu_tb_axi_memory (
         last_error[beat_word(beats_done)] = axi_rresp != OKAY;
         if (axi_rresp != OKAY)
           error_beats <= error_beats + 1;
-        axi_rvalid <= 1'b0;
-        axi_rlast <= 1'b0;
+        rvalid_drive <= 1'b0;
+        rlast_drive <= 1'b0;
         if (beats_done == 1)
           burst_open <= 0;
         beats_done <= beats_done + 1;
@@ -159,13 +166,32 @@ module ifu_tb_axi_memory (
         if (wait_cycles > 0)
           wait_cycles--;
         else if (next_random() % 100 >= rvalid_gap_percent) begin
-          axi_rvalid <= 1'b1;
-          axi_rlast <= beats_done == 1;
-          axi_rresp <= burst_response[beats_done];
-          axi_rdata <= burst_response[beats_done] == OKAY ? memory[beat_word(beats_done)]
-                                                          : {32'hdead_0bad, 32'(beat_word(beats_done))};
+          rvalid_drive <= 1'b1;
+          rlast_drive <= beats_done == 1;
+          rresp_drive <= burst_response[beats_done];
+          rdata_drive <= burst_response[beats_done] == OKAY ? memory[beat_word(beats_done)]
+                                                            : {32'hdead_0bad, 32'(beat_word(beats_done))};
         end
       end
+    end
+  end
+
+  // OUTPUT DRIVE
+  // The responses change at the falling edge, away from the edge at which the
+  // core samples them.
+  always @(negedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      axi_arready <= 1'b0;
+      axi_rvalid <= 1'b0;
+      axi_rlast <= 1'b0;
+      axi_rresp <= OKAY;
+      axi_rdata <= '0;
+    end else begin
+      axi_arready <= arready_drive;
+      axi_rvalid <= rvalid_drive;
+      axi_rlast <= rlast_drive;
+      axi_rresp <= rresp_drive;
+      axi_rdata <= rdata_drive;
     end
   end
 

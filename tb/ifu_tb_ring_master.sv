@@ -91,9 +91,11 @@ module ifu_tb_ring_master (
     repeat (cycles) @(posedge ring_clk);
   endtask
 
+  // Inputs change at the falling edge of ring_clk, away from the edge that
+  // samples them.
   task automatic release_reset();
-    @(posedge ring_clk);
-    ring_rst_n <= 1'b1;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
   endtask
 
   // FRAMES
@@ -107,24 +109,25 @@ module ifu_tb_ring_master (
       bytes[i] = 8'(next_random());
     mark = answers;
 
-    // the node's own synchronizer holds it in reset for two ring cycles
+    // The node's own synchronizer holds it in reset for two ring cycles, so
+    // byte 0 meets the third rising edge after the release.
     if (release_with_frame) begin
-      @(posedge ring_clk);
-      ring_rst_n <= 1'b1;
-      @(posedge ring_clk);
+      @(negedge ring_clk);
+      ring_rst_n = 1'b1;
+      @(negedge ring_clk);
       release_with_frame = 0;
     end
     for (int i = 0; i < 7; i++) begin
       while (gap_percent > 0 && next_random() % 100 < gap_percent) begin
-        @(posedge ring_clk);
-        ring_in_valid <= 1'b0;
+        @(negedge ring_clk);
+        ring_in_valid = 1'b0;
       end
-      @(posedge ring_clk);
-      ring_in_valid <= 1'b1;
-      ring_in_data <= bytes[i];
+      @(negedge ring_clk);
+      ring_in_valid = 1'b1;
+      ring_in_data = bytes[i];
     end
-    @(posedge ring_clk);
-    ring_in_valid <= 1'b0;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
     repeat (2) @(posedge ring_clk);
     if (node == node_id && loss_allowed && answers == mark) begin
       status = 8'hff;

@@ -286,20 +286,21 @@ module igloo_ifu_tb;
   bit          request_release_resync = 0;
   int          resync_due = -1;
 
-  // drive values for the next cycle
-  bit          drive_redirect;
-  logic [31:0] drive_redirect_pc;
-  bit          drive_update;
-  logic [31:3] drive_update_pc;
-  logic [1:0]  drive_update_slot;
-  logic [1:0]  drive_update_type;
-  bit          drive_update_taken;
-  bit          drive_update_clear;
-  logic [31:0] drive_update_target;
-  logic [8:0]  drive_update_gshare_index;
-  logic [2:0]  drive_update_ras_ptr;
-  bit          drive_invalidate;
-  bit          drive_release;
+  // drive values for the next cycle, applied at the falling edge
+  bit          drive_redirect = 0;
+  logic [31:0] drive_redirect_pc = '0;
+  bit          drive_update = 0;
+  logic [31:3] drive_update_pc = '0;
+  logic [1:0]  drive_update_slot = '0;
+  logic [1:0]  drive_update_type = '0;
+  bit          drive_update_taken = 0;
+  bit          drive_update_clear = 0;
+  logic [31:0] drive_update_target = '0;
+  logic [8:0]  drive_update_gshare_index = '0;
+  logic [2:0]  drive_update_ras_ptr = '0;
+  bit          drive_invalidate = 0;
+  bit          drive_release = 0;
+  bit          drive_ready = 0;
   int          ready_stall_left = 0;
 
   // DECODE CHECK STATE
@@ -315,7 +316,7 @@ module igloo_ifu_tb;
   bit          withdraw_allowed = 0;
   logic [31:0] held_pc;
   logic [63:0] held_data;
-  logic [47:0] held_prediction;
+  logic [45:0] held_prediction;
   bit          held_fault;
   int          wfi_high_cycles = 0;
   bit          ring_withdraw_window = 0;
@@ -338,6 +339,11 @@ module igloo_ifu_tb;
   int          predicted_taken_seen = 0;
   int          invalidates_presented = 0;
   int          walk_until = 0;               // a walk may hold fetch until this cycle
+  int          walk_started = 0;             // latest reset or invalidate walk
+  int          btb_written [256];            // latest update that wrote each BTB index
+  bit          request_walk_write = 0;       // a BTB write with the next redirect, during a walk
+  bit          drive_dropped = 0;            // the update presented will be dropped by a walk
+  int          return_misses = 0;
 
   // FIGURES
   int          redirect_latency_max = -1;
@@ -374,7 +380,7 @@ module igloo_ifu_tb;
   // packet stream record, for runs that compare two passes
   bit          recording = 0;
   int          record_count = 0;
-  logic [95:0] record [RECORD_MAX];
+  logic [63:0] record [RECORD_MAX];
 
   // RESET OF THE MODEL
   function automatic void restart_point();
@@ -402,17 +408,17 @@ module igloo_ifu_tb;
     drive_redirect_pc = pc;
   endfunction
 
-  function automatic void present_update(packet_t packet, int slot, int kind, bit taken, bit clear,
+  function automatic void present_update(packet_t source, int slot, int kind, bit taken, bit clear,
                                          logic [31:0] target);
     drive_update = 1;
-    drive_update_pc = packet.address[31:3];
+    drive_update_pc = source.address[31:3];
     drive_update_slot = 2'(slot);
     drive_update_type = 2'(kind);
     drive_update_taken = taken;
     drive_update_clear = clear;
     drive_update_target = target;
-    drive_update_gshare_index = packet.gshare_index;
-    drive_update_ras_ptr = packet.ras_ptr;
+    drive_update_gshare_index = source.gshare_index;
+    drive_update_ras_ptr = source.ras_ptr;
     updates_sent++;
     if (clear)
       clears_sent++;
@@ -426,9 +432,9 @@ module igloo_ifu_tb;
     present_redirect(true_pc);
   endfunction
 
-  function automatic void note_record(packet_t packet);
+  function automatic void note_record(packet_t source);
     if (recording && record_count < RECORD_MAX) begin
-      record[record_count] = {packet.address, packet.taken, packet.slot, packet.target[28:0]};
+      record[record_count] = {source.address, source.taken, source.slot, source.target[28:0]};
       record_count++;
     end
   endfunction
@@ -495,6 +501,8 @@ module igloo_ifu_tb;
           present_update(packet, slot, trace_type[trace_index], 1, 0, target);
           present_redirect(target);
           true_pc = target;
+          if (trace_type[trace_index] == 3)
+            return_misses++;
         end else if (predicted_here) begin
           present_update(packet, slot, trace_type[trace_index], 0, 0, target);
           present_redirect(true_pc);
@@ -578,6 +586,9 @@ module igloo_ifu_tb;
       fail($sformatf("prediction fields not zero in a not-taken packet at %h", address));
     if (dec_pred_taken && no_prediction)
       fail($sformatf("packet at %h predicted taken with predict enable off", address));
+    // BTB writes queued when a walk starts, or presented during it, are dropped
+    if (dec_pred_taken && btb_written[address[10:3]] < walk_started)
+      fail($sformatf("packet at %h predicted taken from a BTB entry that a walk has cleared", address));
     if (address >= 32'h0020_0000)
       fail($sformatf("packet outside the program memory at %h", address));
     if (line_generation[line] != generation)
@@ -685,6 +696,7 @@ module igloo_ifu_tb;
       awaiting = 0;
       error_line_open = 0;
       walk_until = cycle + 300;
+      walk_started = cycle;
     end
     if (ex_redirect_valid) begin
       redirects_presented++;
@@ -806,6 +818,7 @@ module igloo_ifu_tb;
     drive_update = 0;
     drive_invalidate = 0;
     drive_release = 0;
+    drive_dropped = 0;
 
     if (!rst_n) begin
       if (!in_reset) begin
@@ -825,6 +838,7 @@ module igloo_ifu_tb;
       blocked = 1;
       blocked_from = cycle;
       held_offer = 0;
+      walk_started = cycle;
       if (dec_valid && cycle > 1)
         fail("dec_valid high during reset");
       if (request_release) begin
@@ -851,6 +865,28 @@ module igloo_ifu_tb;
         resync();
         drive_invalidate = request_resync_invalidate;
         request_resync_invalidate = 0;
+        // the BTB write of the next taken branch, which the walk must drop
+        if (request_walk_write) begin
+          int next;
+          logic [31:0] last;
+          request_walk_write = 0;
+          next = trace_index;
+          while (next < trace_count && !trace_taken[next])
+            next++;
+          if (next < trace_count) begin
+            last = trace_pc[next] + 32'(trace_length[next]) - 32'd2;
+            drive_update = 1;
+            drive_dropped = 1;
+            drive_update_pc = last[31:3];
+            drive_update_slot = last[2:1];
+            drive_update_type = 2'(trace_type[next]);
+            drive_update_taken = 1;
+            drive_update_clear = 0;
+            drive_update_target = trace_target[next];
+            drive_update_gshare_index = '0;
+            drive_update_ras_ptr = '0;
+          end
+        end
       end else if (request_invalidate) begin
         request_invalidate = 0;
         restart_point();
@@ -882,41 +918,52 @@ module igloo_ifu_tb;
       end
     end
 
-    if (drive_release)
-      rst_n <= 1'b1;
-    ex_redirect_valid <= drive_redirect;
-    ex_redirect_pc <= drive_redirect ? drive_redirect_pc[31:1] : '0;
-    ex_update_valid <= drive_update;
-    ex_update_pc <= drive_update ? drive_update_pc : '0;
-    ex_update_slot <= drive_update ? drive_update_slot : '0;
-    ex_update_type <= drive_update ? drive_update_type : '0;
-    ex_update_taken <= drive_update && drive_update_taken;
-    ex_update_clear <= drive_update && drive_update_clear;
-    ex_update_target <= drive_update ? drive_update_target[31:1] : '0;
-    ex_update_gshare_index <= drive_update ? drive_update_gshare_index : '0;
-    ex_update_ras_ptr <= drive_update ? drive_update_ras_ptr : '0;
-    ex_invalidate <= drive_invalidate;
+    if (drive_update && drive_redirect && drive_update_taken && !drive_update_clear && !drive_dropped)
+      btb_written[drive_update_pc[10:3]] = cycle;
 
     // decode readiness
     if (pause || (!rst_n && !drive_release)) begin
-      dec_ready <= 1'b0;
+      drive_ready = 0;
     end else if (dec_valid && {dec_pc, 1'b0} >= ready_region_low && {dec_pc, 1'b0} < ready_region_high) begin
-      dec_ready <= 1'b1;
+      drive_ready = 1;
       ready_stall_left = 0;
     end else if (ready_stall_left > 0) begin
       ready_stall_left--;
-      dec_ready <= 1'b0;
+      drive_ready = 0;
     end else if (ready_stall_percent > 0 && next_random() % 100 < ready_stall_percent) begin
       ready_stall_left = int'(next_random() % ready_stall_max);
-      dec_ready <= 1'b0;
+      drive_ready = 0;
     end else begin
-      dec_ready <= 1'b1;
+      drive_ready = 1;
     end
   end
 
+  // INPUT DRIVE
+  // Every input changes at the falling edge, half a cycle away from the edge
+  // that samples it, so no result depends on the order of events at an edge.
+  always @(negedge clk) begin
+    if (drive_release)
+      rst_n = 1'b1;
+    ex_redirect_valid = drive_redirect;
+    ex_redirect_pc = drive_redirect ? drive_redirect_pc[31:1] : '0;
+    ex_update_valid = drive_update;
+    ex_update_pc = drive_update ? drive_update_pc : '0;
+    ex_update_slot = drive_update ? drive_update_slot : '0;
+    ex_update_type = drive_update ? drive_update_type : '0;
+    ex_update_taken = drive_update && drive_update_taken;
+    ex_update_clear = drive_update && drive_update_clear;
+    ex_update_target = drive_update ? drive_update_target[31:1] : '0;
+    ex_update_gshare_index = drive_update ? drive_update_gshare_index : '0;
+    ex_update_ras_ptr = drive_update ? drive_update_ras_ptr : '0;
+    ex_invalidate = drive_invalidate;
+    dec_ready = drive_ready;
+  end
+
   // RUN HELPERS
+  // Run tasks wait on falling edges, where the clock-edge process above has
+  // settled, so they never race it for the state of a cycle.
   task automatic cycles(int count);
-    repeat (count) @(posedge clk);
+    repeat (count) @(negedge clk);
   endtask
 
   task automatic between_edges();
@@ -925,8 +972,8 @@ module igloo_ifu_tb;
 
   task automatic wait_resync_done();
     while (request_resync || request_decoy || request_invalidate)
-      @(posedge clk);
-    @(posedge clk);
+      @(negedge clk);
+    @(negedge clk);
   endtask
 
   task automatic request_redirect(bit with_invalidate);
@@ -940,12 +987,12 @@ module igloo_ifu_tb;
     int target_count;
     target_count = executed_halfwords + count;
     while (executed_halfwords < target_count && !program_done)
-      @(posedge clk);
+      @(negedge clk);
   endtask
 
   task automatic wait_done();
     while (!program_done)
-      @(posedge clk);
+      @(negedge clk);
   endtask
 
   task automatic pause_fetch(int count);
@@ -960,7 +1007,7 @@ module igloo_ifu_tb;
   endtask
 
   // Asserts rst_n between edges, holds it for the given cycles and releases it
-  // right after an edge. The restart redirect comes in the first cycle after
+  // at a falling edge. The restart redirect comes in the first cycle after
   // the two-flop synchronizer has released the core.
   task automatic core_reset(int count, bit redirect_first, bit from_start = 0);
     @(posedge clk);
@@ -972,8 +1019,7 @@ module igloo_ifu_tb;
     between_edges();
     request_release = 1;
     request_release_resync = redirect_first;
-    @(posedge clk);
-    @(posedge clk);
+    cycles(2);
   endtask
 
   task automatic ring_command(logic [3:0] command, logic [7:0] argument, logic [7:0] status_expected,
@@ -1021,6 +1067,7 @@ module igloo_ifu_tb;
     ring_command(RING_INVALIDATE, 8'h00, DONE, data);
     generation++;
     walk_until = cycle + 400;
+    walk_started = cycle;
     if (restart) begin
       cycles(400);
       request_redirect(0);
@@ -1060,6 +1107,7 @@ module igloo_ifu_tb;
       ring_withdraw_window = 1;
       ring_command(RING_INVALIDATE, 8'h00, DONE, data);
       generation++;
+      walk_started = cycle;
       cycles(400);
       clear_counters();
       snapshot_counters();
@@ -1101,6 +1149,8 @@ module igloo_ifu_tb;
       line_generation[i] = 0;
       line_bursts[i] = 0;
     end
+    for (int i = 0; i < 256; i++)
+      btb_written[i] = -1000;
     for (int i = 0; i < 4; i++) begin
       watch_pc[i] = '1;
       watch_count[i] = 0;
@@ -1169,11 +1219,12 @@ module igloo_ifu_tb;
     wait_done();
   endtask
 
-  task automatic loops_pass(logic [7:0] word, output int redirects, output logic [31:0] filtered);
+  task automatic loops_pass(logic [7:0] word, output int redirects, output logic [31:0] filtered,
+                            output logic [31:0] stale);
     write_config(word);
     core_reset(4, 1, 1);
     while (awaiting || blocked)
-      @(posedge clk);
+      @(negedge clk);
     recording = 1;
     record_count = 0;
     redirects = redirects_presented;
@@ -1183,6 +1234,7 @@ module igloo_ifu_tb;
     pause_fetch(40);
     snapshot_counters();
     read_counter(6, filtered);
+    read_counter(3, stale);
     resume_fetch();
   endtask
 
@@ -1192,15 +1244,17 @@ module igloo_ifu_tb;
     int count_on;
     logic [31:0] filtered_on;
     logic [31:0] filtered_off;
-    logic [95:0] first_pass [RECORD_MAX];
+    logic [31:0] stale_on;
+    logic [31:0] stale_off;
+    logic [63:0] first_pass [RECORD_MAX];
     u_memory.latency = 5;
-    loops_pass(8'h0f, redirects_on, filtered_on);
+    loops_pass(8'h0f, redirects_on, filtered_on, stale_on);
     count_on = record_count;
     for (int i = 0; i < count_on; i++)
       first_pass[i] = record[i];
-    loops_pass(8'h0b, redirects_off, filtered_off);
-    $display("loops: %0d packets, redirects %0d with the filter and %0d without, %0d BTT predictions",
-             count_on, redirects_on, redirects_off, filtered_on);
+    loops_pass(8'h0b, redirects_off, filtered_off, stale_off);
+    $display("loops: %0d packets, redirects %0d with the filter and %0d without, %0d BTT predictions, %0d and %0d stale replays",
+             count_on, redirects_on, redirects_off, filtered_on, stale_on, stale_off);
     if (record_count != count_on)
       fail($sformatf("%0d executed packets with the filter, %0d without", count_on, record_count));
     for (int i = 0; i < count_on; i++)
@@ -1208,20 +1262,29 @@ module igloo_ifu_tb;
         fail($sformatf("packet %0d differs with the loop filter: %h against %h", i, first_pass[i], record[i]));
     if (redirects_on != redirects_off)
       fail("the loop filter changed the number of redirects");
-    if (filtered_on == 0)
-      fail("no prediction came from the branch trace table with the filter on");
+    // The thirty-one branch loop runs twelve times: found in the second pass,
+    // trained in the third and filtered from then on, so at least eight
+    // passes of its branches come from the table.
+    if (filtered_on < 8 * 31)
+      fail($sformatf("only %0d predictions came from the branch trace table with the filter on", filtered_on));
     if (filtered_off != 0)
       fail("predictions came from the branch trace table with the filter off");
+
+    // every line stays where it was filled, so no way pointer can be stale
+    if (stale_on != 0 || stale_off != 0)
+      fail($sformatf("%0d stale-pointer replays with the filter and %0d without", stale_on, stale_off));
     write_config(8'h0f);
   endtask
 
-  task automatic counter_at_branch(int watch, int count, int index, output logic [31:0] value);
+  task automatic counter_at_branch(int watch, int count, int index, output logic [31:0] value, input bit hold = 1);
     while (watch_count[watch] < count && !program_done)
-      @(posedge clk);
-    pause_fetch(30);
+      @(negedge clk);
+    if (hold)
+      pause_fetch(30);
     snapshot_counters();
     read_counter(index, value);
-    resume_fetch();
+    if (hold)
+      resume_fetch();
   endtask
 
   task automatic run_calls();
@@ -1229,23 +1292,42 @@ module igloo_ifu_tb;
     logic [31:0] stale_after;
     logic [31:0] wide_before;
     logic [31:0] wide_after;
+    int returns_from;
+    int returns;
+    int misses_from;
+    int missed_returns;
     u_memory.latency = 5;
-    watch_pc[0] = 32'h0000_603a;
-    watch_pc[1] = 32'h0000_a024;
-    counter_at_branch(0, 15, 3, stale_before);
+    watch_pc[0] = 32'h0000_6020;
+    watch_pc[1] = 32'h0000_a180;
+    probe_gap_pc = 32'h0000_7170;
+
+    // Counters are read while fetch runs, because idle cycles would drain
+    // the pending pointer writes that the loops must complete on their own.
+    counter_at_branch(0, 15, 3, stale_before, 0);
     bubble_window = 1;
-    counter_at_branch(0, 35, 3, stale_after);
+    returns_from = probe_gaps.size();
+    misses_from = return_misses;
+    counter_at_branch(0, 35, 3, stale_after, 0);
     bubble_window = 0;
-    counter_at_branch(1, 20, 4, wide_before);
-    counter_at_branch(1, 50, 4, wide_after);
+    returns = probe_gaps.size() - returns_from;
+    missed_returns = return_misses - misses_from;
+    counter_at_branch(1, 20, 4, wide_before, 0);
+    counter_at_branch(1, 50, 4, wide_after, 0);
+    read_counter(3, stale_after);
     wait_done();
     $display("calls: stale replays %0d then %0d, four-way fetches %0d then %0d",
              stale_before, stale_after, wide_before, wide_after);
-    if (bubble_samples == 0)
-      fail("no predicted-taken hit was measured");
+    $display("calls: %0d predicted-taken hits measured, %0d of them returns of the shared callee, %0d returns mispredicted",
+             bubble_samples, returns, missed_returns);
+    if (bubble_samples < 100 || returns < 30)
+      fail("too few predicted-taken hits were measured after training");
     print_figure("taken_hit_bubbles", bubble_max);
-    if (stale_after != stale_before)
-      fail($sformatf("%0d stale-pointer replays after training on alternating call sites", stale_after - stale_before));
+
+    // no line of this program is ever replaced, so no pointer can be stale
+    if (stale_before != 0 || stale_after != 0)
+      fail($sformatf("%0d stale-pointer replays with alternating call sites", stale_after));
+    if (missed_returns != 0)
+      fail($sformatf("%0d returns mispredicted after training", missed_returns));
     if (wide_after != wide_before)
       fail($sformatf("%0d four-way fetches after training on a loop with a call", wide_after - wide_before));
     if (bubble_max > 1)
@@ -1308,7 +1390,7 @@ module igloo_ifu_tb;
     for (int round = 0; round < 8; round++) begin
       cycles(300 + int'(next_random() % 300));
       while (!(u_memory.burst_open && u_memory.beats_done == round % 2) && !program_done)
-        @(posedge clk);
+        @(negedge clk);
       if (program_done)
         break;
       between_edges();
@@ -1316,6 +1398,8 @@ module igloo_ifu_tb;
         open_lines.push_back(u_memory.burst_address);
         request_invalidate = 1;
         cycles(round < 4 ? 30 : 280);
+        // a BTB write presented during the walk must not survive it
+        request_walk_write = round < 4;
         request_redirect(0);
       end else begin
         request_resync = 1;
@@ -1432,6 +1516,34 @@ module igloo_ifu_tb;
     if (data !== snapshot_before)
       fail($sformatf("snapshot of counter 0 read %0d before a core reset and %0d after it", snapshot_before, data));
     wait_halfwords(1000);
+
+    // An invalidate that a short core reset catches is taken before the reset
+    // or dropped, never taken after it, where its walk would follow the reset
+    // walk. The reset falls just after each ring edge of the frame in turn, so
+    // that one of them meets the open request.
+    for (int edge_index = 1; edge_index <= 10; edge_index++) begin
+      ring_withdraw_window = 1;
+      fork
+        u_ring.send_frame(RING_INVALIDATE, NODE, 8'h00, status, data);
+        begin
+          repeat (edge_index) @(posedge ring_clk);
+          #3.0;
+          rst_n = 1'b0;
+          between_edges();
+          request_release = 1;
+          request_release_resync = 1;
+          mark = cycle;
+        end
+      join
+      while (!awaiting && cycle < mark + 20)
+        @(negedge clk);
+      while (awaiting && cycle < mark + 400)
+        @(negedge clk);
+      if (awaiting)
+        fail("fetch did not restart within 400 cycles of a core reset that caught a ring invalidate");
+      ring_withdraw_window = 0;
+      wait_halfwords(200);
+    end
 
     // a ring reset that cuts a counter read loses the frame
     u_ring.loss_allowed = 1;

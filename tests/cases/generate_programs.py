@@ -380,11 +380,11 @@ def loops():
     program.loop(30, alternate_body)
     program.ret()
 
-    # more taken branches than the branch trace table holds
+    # more taken branches than the largest branch trace table holds
     program.org(0x00005000)
     program.label("crowded")
     def crowded_body():
-        for index in range(40):
+        for index in range(56):
             name = "crowded_%d" % index
             program.filler(2)
             program.cond(name, itertools.repeat(True))
@@ -394,71 +394,131 @@ def loops():
     program.loop(12, crowded_body)
     program.ret()
 
+    # Thirty-one taken branches in one body. Each skips the next packet, so that
+    # its target fetch takes the way from the branch trace table, and the
+    # slots alternate between 0 and 1. The first packet holds no branch, so
+    # that fetch reaches the chain in order and the filter can take it over.
+    # Lines of the same sets are fetched first, so that the body's lines sit
+    # in ways 1 and 2.
+    program.org(0x00025800)
+    program.label("two_ahead")
+    program.filler(0x100 - 2)
+    program.ret()
+    program.org(0x00015800)
+    program.label("one_ahead")
+    program.filler(0x200 - 2)
+    program.ret()
+
+    program.org(0x00005800)
+    program.label("full")
+    def full_body():
+        program.filler(8)
+        for index in range(31):
+            name = "full_%d" % index
+            packet = program.pc
+            program.cond(name, itertools.repeat(True), compressed=index % 2 == 0)
+            program.pad_to(packet + 16)
+            program.label(name)
+    program.loop(12, full_body)
+    program.ret()
+
     program.org(0x00004000)
     program.label("start")
     program.call("alternate")
     program.call("crowded")
+    program.call("two_ahead")
+    program.call("one_ahead")
+    program.call("full")
     program.label("end")
     program.filler(32)
     return program.write("start", "end")
 
 
+def btb_index(address):
+    return (address >> 3) & 0xFF
+
+
+def check_branch_packets(program, addresses):
+    """Every listed branch ends in a packet of its own, at a BTB index of its own."""
+    packets = {}
+    for address in addresses:
+        last = address + program.instructions[address].length - 2
+        packet = last & ~7
+        assert packet not in packets, "two branches in packet %x" % packet
+        packets[packet] = address
+    indexes = [btb_index(packet) for packet in packets]
+    assert len(set(indexes)) == len(indexes), "BTB index shared in %s" % program.name
+
+
 def calls():
     program = Program("calls", 5)
 
-    # Every branch packet below has its own BTB index, so that no entry
-    # replaces another one.
+    # Branch packets are placed so that, once trained, no fetch of the
+    # never-filtered loop is left without a way pointer, squashed ones included.
 
-    # shared callee, return in packet 0x7010
-    program.org(0x00007000)
+    # Shared callee. Its first branch goes either way at random, so that
+    # redirects restore the return stack in mid-call. The return comes late
+    # enough that no wrong path reaches it before the redirect.
+    program.org(0x00007080)
     program.label("callee")
-    program.filler(22)
+    program.cond("callee_skip", (program.rng.random() < 0.5 for _ in itertools.count()))
+    program.pad_to(0x000070A0)
+    program.label("callee_skip")
+    program.pad_to(0x00007170)
     program.ret()
 
-    # two call sites whose return lines share set 0x04
-    for site, base, ret_at in (("site_a", 0x00008040, 0x00008066), ("site_b", 0x00009048, 0x00009076)):
-        program.org(base)
-        program.label(site)
-        program.filler(2)
-        program.call("callee")
-        program.pad_to(ret_at)
-        program.ret()
+    # Both return lines sit in set 0x04 and so in different ways. Their call
+    # packets must then differ in PC[3] to get BTB indexes of their own.
+    program.org(0x00008040)
+    program.label("site_a")
+    program.call("callee")
+    program.pad_to(0x00008050)
+    program.ret()
 
-    # main loop, loop branch ends at 0x0000603e
+    program.org(0x00009040)
+    program.label("site_b")
+    program.filler(8)
+    program.call("callee")
+    program.pad_to(0x00009060)
+    program.ret()
+
+    # main loop
     program.org(0x00006000)
     program.label("start")
     program.label("calls_top")
     program.call("site_a")
-    program.pad_to(0x00006008)
+    program.pad_to(0x00006010)
     program.call("site_b")
-    program.pad_to(0x0000603A)
+    program.pad_to(0x00006020)
     program.cond("calls_top", [True] * 39 + [False])
+    program.pad_to(0x00006030)
 
     # a loop with a call that the loop filter never takes
     program.call("never_filtered")
     program.label("end")
     program.filler(32)
 
-    # taken branches end in the first packet of their lines
-    program.org(0x0000B040)
-    program.label("leaf")
-    program.filler(16)
-    program.filler(4)
-    program.ret()
-    program.filler(8)
-
-    # the call ends its line, so that the return lands on the first packet of the next one
-    program.org(0x0000A000)
+    # The call ends its line, so that the return stack takes the way of the
+    # return line from the sequential pointer. The call's line and the return
+    # line sit in different ways (2 and 0), behind the callee's lines.
+    program.org(0x0000A160)
     program.label("never_filtered")
     program.label("filter_top")
     program.filler(16)
-    program.filler(8)
-    program.filler(4)
+    program.pad_to(0x0000A17C)
     program.call("leaf")
-    program.filler(4)
     program.cond("filter_top", [True] * 59 + [False])
-    program.filler(8)
+    program.pad_to(0x0000A190)
     program.ret()
+
+    program.org(0x0000B140)
+    program.label("leaf")
+    program.filler(16)
+    program.ret()
+    program.filler(8)
+
+    check_branch_packets(program, [address for address, instruction in program.instructions.items()
+                                   if instruction.kind != "op"])
     return program.write("start", "end")
 
 
