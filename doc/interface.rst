@@ -316,7 +316,8 @@ command         condition                                        status data
 6               core-reset flag seen                             0x04   0
 6               the last snapshot has been acknowledged          0x01   snapshot
 6               a snapshot is in progress                        0x02   0
-6               no snapshot since the ring reset                 0x00   0
+6               no snapshot since the ring reset, or the last    0x00   0
+                one was dropped by a core reset
 0, 7 to 15      always                                           0x00   0
 =============== ================================================ ====== ========
 
