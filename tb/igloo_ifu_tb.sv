@@ -1221,8 +1221,11 @@ module igloo_ifu_tb;
 
   task automatic loops_pass(logic [7:0] word, output int redirects, output logic [31:0] filtered,
                             output logic [31:0] stale);
+    int refetched;
     write_config(word);
     core_reset(4, 1, 1);
+    for (int i = 0; i < (1 << 17); i++)
+      line_bursts[i] = 0;
     while (awaiting || blocked)
       @(negedge clk);
     recording = 1;
@@ -1236,6 +1239,14 @@ module igloo_ifu_tb;
     read_counter(6, filtered);
     read_counter(3, stale);
     resume_fetch();
+
+    // every line stays where it was filled, so none is fetched twice
+    refetched = 0;
+    for (int i = 0; i < (1 << 17); i++)
+      if (line_bursts[i] > 1)
+        refetched++;
+    if (refetched != 0)
+      fail($sformatf("%0d lines fetched again from memory although no line is ever replaced", refetched));
   endtask
 
   task automatic run_loops();
@@ -1262,10 +1273,11 @@ module igloo_ifu_tb;
         fail($sformatf("packet %0d differs with the loop filter: %h against %h", i, first_pass[i], record[i]));
     if (redirects_on != redirects_off)
       fail("the loop filter changed the number of redirects");
-    // The thirty-one branch loop runs twelve times: found in the second pass,
-    // trained in the third and filtered from then on, so at least eight
-    // passes of its branches come from the table.
-    if (filtered_on < 8 * 31)
+    // Each loop is found in its second pass, trained in the third and filtered
+    // from then on. The thirty-one branch loop runs twelve times and the
+    // forty-six branch loop sixteen, so at least eight and twelve passes of
+    // their branches come from the table.
+    if (filtered_on < 8 * 31 + 12 * 46)
       fail($sformatf("only %0d predictions came from the branch trace table with the filter on", filtered_on));
     if (filtered_off != 0)
       fail("predictions came from the branch trace table with the filter off");
@@ -1343,19 +1355,20 @@ module igloo_ifu_tb;
     probe_gap_pc = 32'h0000_d010;
     watch_pc[0] = 32'h0000_e804;
     counter_at_branch(0, 6, 3, stale_before);
-    counter_at_branch(0, 8, 3, stale_after);
+    counter_at_branch(0, 10, 3, stale_after);
     wait_done();
-    if (probe_gaps.size() < 2)
-      fail("the jump to the moved line was not measured");
-    trained = probe_gaps[probe_gaps.size() - 2];
-    stale = probe_gaps[probe_gaps.size() - 1];
-    $display("pointers: %0d bubbles after the jump with a trained pointer, %0d after the move, %0d stale replays",
-             trained, stale, stale_after - stale_before);
-    if (stale_after == stale_before)
-      fail("moving the target line gave no stale-pointer replay");
+    if (probe_gaps.size() < 3)
+      fail("the jumps to the moved line were not measured");
+    trained = probe_gaps[probe_gaps.size() - 3];
+    $display("pointers: %0d bubbles after the jump with a trained pointer, %0d and %0d after the two moves, %0d stale replays",
+             trained, probe_gaps[probe_gaps.size() - 2], probe_gaps[probe_gaps.size() - 1], stale_after - stale_before);
+    if (stale_after - stale_before < 2)
+      fail($sformatf("two moves of the target line gave %0d stale-pointer replays", stale_after - stale_before));
+    stale = probe_gaps[probe_gaps.size() - 2];
     print_figure("stale_replay_cycles", stale - trained);
-    if (stale - trained != 2)
-      fail($sformatf("a stale pointer cost %0d cycles at decode", stale - trained));
+    for (int move = 2; move >= 1; move--)
+      if (probe_gaps[probe_gaps.size() - move] - trained != 2)
+        fail($sformatf("a stale pointer cost %0d cycles at decode", probe_gaps[probe_gaps.size() - move] - trained));
   endtask
 
   task automatic run_errors();

@@ -422,6 +422,49 @@ def loops():
     program.loop(12, full_body)
     program.ret()
 
+    # Forty-six taken branches and the loop branch take all but one entry of
+    # a table of 48. Each jumps to the next packet from a slot that runs over
+    # 0 to 3. The body crosses 0x8000, so that the targets differ in their
+    # upper bits, and its later lines share sets with earlier code and sit in
+    # other ways than the loop start.
+    program.org(0x00007F80)
+    program.label("table")
+    def table_body():
+        program.filler(8)
+        for index in range(46):
+            name = "table_%d" % index
+            packet = program.pc
+            slot = (index + index // 12) % 4
+            compressed = slot == 0 or index % 2 == 0
+            program.filler(2 * slot if compressed else 2 * slot - 2, compressed_share=1.0)
+            if index % 3 == 2:
+                program.jump(name, compressed=compressed)
+            else:
+                program.cond(name, itertools.repeat(True), compressed=compressed)
+            program.pad_to(packet + 8)
+            program.label(name)
+    program.loop(16, table_body)
+    program.ret()
+
+    # A loop across 0x6600 with a branch out of the body every fourth pass.
+    # The packet after its target has the low address bits of a packet in the
+    # body's upper part, and the packet after that holds a jump back.
+    program.org(0x00006400)
+    program.label("outside")
+    program.filler(16)
+    program.jump("boundary_join")
+
+    program.org(0x000065F0)
+    program.label("boundary")
+    def boundary_body():
+        program.filler(16)
+        program.cond("outside", itertools.cycle([False, False, False, True]))
+        program.filler(4)
+        program.label("boundary_join")
+        program.filler(36)
+    program.loop(24, boundary_body)
+    program.ret()
+
     program.org(0x00004000)
     program.label("start")
     program.call("alternate")
@@ -429,6 +472,8 @@ def loops():
     program.call("two_ahead")
     program.call("one_ahead")
     program.call("full")
+    program.call("table")
+    program.call("boundary")
     program.label("end")
     program.filler(32)
     return program.write("start", "end")
@@ -524,7 +569,7 @@ def calls():
 
 def pointers():
     program = Program("pointers", 6)
-    sequence = ["continue_train"] * 6 + ["continue_refill", "continue_stale"]
+    sequence = ["continue_train"] * 6 + ["continue_refill", "continue_hop", "continue_move", "continue_stale"]
 
     # jump J at 0x0000d010 to T at 0x0000e800, whose BTB indices differ from
     # those of the other branches here
@@ -545,6 +590,20 @@ def pointers():
         program.label("evict_%d" % index)
         program.filler(8)
         program.jump("evict_%d" % (index + 1) if index < 3 else "refill_jump")
+
+    # Second move. With the target in way 2, hits on the lines in ways 3 and 1
+    # leave way 2 as the victim for a new line and then way 0 for the target,
+    # so that the target returns to way 0 while the jump still points to way 2.
+    program.org(0x0003E80C)
+    program.label("hop_2")
+    program.jump("hop_1")
+    program.org(0x0002E80C)
+    program.label("hop_1")
+    program.jump("evict_4")
+    program.org(0x0005E800)
+    program.label("evict_4")
+    program.filler(8)
+    program.jump("pointer_target")
 
     program.org(0x0000D400)
     program.label("refill_jump")
@@ -575,6 +634,10 @@ def pointers():
     program.cond("train_top", [True] * 5 + [False])
     program.jump("evict_0")
     program.label("continue_refill")
+    program.jump("pointer_jump")
+    program.label("continue_hop")
+    program.jump("hop_2")
+    program.label("continue_move")
     program.jump("pointer_jump")
     program.label("continue_stale")
     program.jump("pending_lines")
