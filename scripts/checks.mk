@@ -6,10 +6,183 @@ SIGNOFF_CI_OUT ?= build/signoff-ci
 .PHONY: test signoff-function model-tests
 
 test:
-	scripts/run_checks.sh signoff-function model-tests ci-flow
+	scripts/run_checks.sh signoff-function model-tests ci-flow reset-x reset-x-fault
 
 signoff-function:
 	signoff run signoff/igloo_ifu.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(SIGNOFF_CI_OUT)
 
 model-tests:
 	$(TEST_PYTHON) -m pytest -q model
+
+# PROJECT CHECKS
+# The targets that signoff does not measure. project-checks runs every one,
+# and each also once on a bad input that it must reject. Only reset-x is
+# light enough for CI.
+.PHONY: project-checks check-faults scan-shift reset-x utilization idle-ratio slew-window
+.PHONY: scan-shift-fault reset-x-fault utilization-fault idle-ratio-fault slew-window-fault
+
+project-checks:
+	scripts/run_checks.sh scan-shift reset-x utilization idle-ratio slew-window check-faults
+
+check-faults:
+	scripts/run_checks.sh scan-shift-fault reset-x-fault utilization-fault idle-ratio-fault slew-window-fault
+
+CHECKS_BUILD ?= build/checks
+CHECK_THREADS ?= 4
+LOGS = $(BUILD)/logs/ihp-sg13g2/igloo_ifu/base
+PLACED_ODB = $(RESULTS)/3_place.odb
+ROUTED_ODB = $(RESULTS)/5_route.odb
+FINAL_ODB = $(RESULTS)/6_final.odb
+FINAL_SPEF = $(RESULTS)/6_final.spef
+OPENROAD_CHECK = openroad -exit -no_init -threads $(CHECK_THREADS)
+
+# The flow writes its SPEF beside the final database only. Other databases
+# get their parasitics from their own wires or from placement.
+spef_of = $(if $(filter $(FINAL_ODB),$(1)),$(FINAL_SPEF),none)
+
+STDCELL_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell
+BENCH_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+SRAM_MODELS = $(SRAM_REF)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(foreach sram,$(SRAMS),$(SRAM_REF)/verilog/$(sram).v)
+VERILATOR_CHECK = verilator --binary --timing -DFUNCTIONAL -j $(CHECK_THREADS) \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN
+
+# CELL MODELS
+# Generated from the kit's Liberty, which leaves out the clock gate, so the
+# project's model of it is added.
+$(CHECKS_BUILD)/cells.v: scripts/clock_gate_model.v
+	mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $(STDCELL_LIB)_typ_1p20V_25C.lib; write_verilog -noattr $@.liberty"
+	cat $@.liberty scripts/clock_gate_model.v >$@
+
+# SCAN SHIFT
+# The final database once it exists, else the placed one. Chain lengths come
+# from the database, and the fault run brings its own netlist.
+SCAN_ODB ?= $(firstword $(wildcard $(FINAL_ODB)) $(PLACED_ODB))
+SCAN_BUILD = $(CHECKS_BUILD)/scan
+SCAN_NETLIST ?= $(SCAN_BUILD)/igloo_ifu.v
+
+scan-shift: $(CHECKS_BUILD)/cells.v
+	@test -f $(SCAN_ODB) || { echo "FAIL: $(SCAN_ODB) is missing"; echo "SCAN SHIFT FAIL"; exit 1; }
+	mkdir -p $(SCAN_BUILD)
+	SCAN_ODB=$(SCAN_ODB) SCAN_CHAINS=$(SCAN_BUILD)/chains.txt \
+	  $(OPENROAD_CHECK) -log $(SCAN_BUILD)/chains.log scripts/scan_chains.tcl >/dev/null \
+	  || { grep FAIL $(SCAN_BUILD)/chains.log; echo "SCAN SHIFT FAIL"; exit 1; }
+	if [ "$(SCAN_NETLIST)" = "$(SCAN_BUILD)/igloo_ifu.v" ]; then \
+	  NETLIST_ODB=$(SCAN_ODB) NETLIST=$(SCAN_NETLIST) $(OPENROAD_CHECK) -log $(SCAN_BUILD)/netlist.log \
+	  scripts/write_netlist.tcl >/dev/null || { echo "SCAN SHIFT FAIL"; exit 1; }; fi
+	rm -rf $(SCAN_BUILD)/obj
+	$(VERILATOR_CHECK) --top-module scan_shift_tb --Mdir $(SCAN_BUILD)/obj -o scan_shift \
+	  $(CHECKS_BUILD)/cells.v $(SRAM_MODELS) $(SCAN_NETLIST) scripts/scan_shift_tb.sv >$(SCAN_BUILD)/build.log 2>&1 \
+	  || { tail -20 $(SCAN_BUILD)/build.log; echo "SCAN SHIFT FAIL"; exit 1; }
+	@echo "netlist $(SCAN_NETLIST) from $(SCAN_ODB)"
+	timeout 600 $(SCAN_BUILD)/obj/scan_shift $$(awk '{ printf "+length%s=%s +invert%s=%s ", $$1, $$3, $$1, $$4 }' $(SCAN_BUILD)/chains.txt) \
+	  >$(SCAN_BUILD)/shift.log 2>&1; status=$$?; grep -v "^- " $(SCAN_BUILD)/shift.log; \
+	  grep -q "^SCAN SHIFT PASS" $(SCAN_BUILD)/shift.log && test $$status -eq 0 \
+	  || { echo "SCAN SHIFT FAIL"; exit 1; }
+
+scan-shift-fault: $(CHECKS_BUILD)/cells.v
+	mkdir -p $(CHECKS_BUILD)/scan-fault
+	SCAN_ODB=$(SCAN_ODB) NETLIST=$(CHECKS_BUILD)/scan-fault/broken_chain.v \
+	  $(OPENROAD_CHECK) -log $(CHECKS_BUILD)/scan-fault/netlist.log tests/cases/scan_broken_chain.tcl >/dev/null
+	scripts/expect_failure.sh "SCAN SHIFT FAIL" "chain 3: .* [1-9][0-9]* of [0-9]* bits wrong" \
+	  $(MAKE) --no-print-directory scan-shift SCAN_BUILD=$(CHECKS_BUILD)/scan-fault SCAN_NETLIST=$(CHECKS_BUILD)/scan-fault/broken_chain.v
+
+# RESET
+# Four-state simulation of the RTL from power-up, with idle inputs.
+RESET_X_BUILD = $(CHECKS_BUILD)/reset-x
+RESET_X_RTL ?= $(RTL_FILES)
+
+reset-x:
+	mkdir -p $(RESET_X_BUILD)
+	iverilog -g2012 -DFUNCTIONAL -s reset_x_tb -o $(RESET_X_BUILD)/reset_x.vvp scripts/clock_gate_model.v \
+	  $(SRAM_MODELS) $(RESET_X_RTL) scripts/reset_x_tb.sv >$(RESET_X_BUILD)/build.log 2>&1 \
+	  || { grep -i error $(RESET_X_BUILD)/build.log | head; echo "RESET X FAIL"; exit 1; }
+	timeout 300 vvp -n $(RESET_X_BUILD)/reset_x.vvp >$(RESET_X_BUILD)/run.log 2>&1; status=$$?; \
+	  grep -v "finish called" $(RESET_X_BUILD)/run.log; \
+	  grep -q "^RESET X PASS" $(RESET_X_BUILD)/run.log && test $$status -eq 0 || { echo "RESET X FAIL"; exit 1; }
+
+# A copy of the refill unit whose axi_arvalid register has lost its reset.
+RESET_X_FAULT = $(CHECKS_BUILD)/reset-x-fault
+reset-x-fault:
+	mkdir -p $(RESET_X_FAULT)
+	cp rtl/ifu_refill.sv $(RESET_X_FAULT)/ifu_refill.sv
+	patch -s $(RESET_X_FAULT)/ifu_refill.sv tests/cases/reset_x_lost_reset.patch
+	scripts/expect_failure.sh "RESET X FAIL" "^axi_arvalid +unknown in [1-9]" \
+	  $(MAKE) --no-print-directory reset-x RESET_X_BUILD=$(RESET_X_FAULT) \
+	  RESET_X_RTL="$(subst rtl/ifu_refill.sv,$(RESET_X_FAULT)/ifu_refill.sv,$(RTL_FILES))"
+
+# UTILIZATION AND HOLD BUFFERS
+# The outline is the floorplan's, derived for the target utilization. The
+# hold buffer limit is the ECO revision's, and the base is held to it too.
+UTILIZATION_TARGET_PCT ?= 53
+UTILIZATION_ASPECT ?= 1.6
+HOLD_BUFFER_MAX_PCT ?= 8
+UTILIZATION_ODBS ?= placed $(PLACED_ODB) final $(FINAL_ODB)
+
+utilization:
+	mkdir -p $(CHECKS_BUILD)
+	UTILIZATION_TARGET_PCT=$(UTILIZATION_TARGET_PCT) UTILIZATION_ASPECT=$(UTILIZATION_ASPECT) \
+	HOLD_BUFFER_MAX_PCT=$(HOLD_BUFFER_MAX_PCT) UTILIZATION_ODBS="$(UTILIZATION_ODBS)" \
+	FLOORPLAN_LOG=$(LOGS)/2_1_floorplan.log \
+	  $(OPENROAD_CHECK) -log $(CHECKS_BUILD)/utilization.log scripts/utilization.tcl >/dev/null; status=$$?; \
+	  grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components" $(CHECKS_BUILD)/utilization.log; \
+	  tail -n 1 $(CHECKS_BUILD)/utilization.log | grep -q "UTILIZATION" || echo "UTILIZATION FAIL"; exit $$status
+
+# A target of 60% against an outline derived for 53%.
+utilization-fault:
+	scripts/expect_failure.sh "UTILIZATION FAIL" "FAIL: outline holds the floorplan estimate" \
+	  $(MAKE) --no-print-directory utilization UTILIZATION_TARGET_PCT=60 CHECKS_BUILD=$(CHECKS_BUILD)/utilization-fault
+
+# IDLE POWER
+# Typical corner, on the final netlist with its SPEF when they exist.
+IDLE_ODB ?= $(firstword $(wildcard $(FINAL_ODB) $(ROUTED_ODB)) $(PLACED_ODB))
+IDLE_BUILD = $(CHECKS_BUILD)/idle
+IDLE_RATIO_MAX_PCT ?= 15
+IDLE_WINDOWS ?=
+IDLE_WORK ?= $(IDLE_BUILD)/run
+
+$(IDLE_BUILD)/igloo_ifu.v: $(IDLE_ODB)
+	mkdir -p $(@D)
+	NETLIST_ODB=$(IDLE_ODB) NETLIST=$@ $(OPENROAD_CHECK) -log $(IDLE_BUILD)/netlist.log scripts/write_netlist.tcl >/dev/null
+
+# Net names of the netlist begin with an underscore, which the dump keeps
+# only with --trace-underscore.
+$(IDLE_BUILD)/obj/gate_bench: $(IDLE_BUILD)/igloo_ifu.v $(CHECKS_BUILD)/cells.v scripts/activity_window.sv $(BENCH_FILES)
+	rm -rf $(IDLE_BUILD)/obj
+	$(VERILATOR_CHECK) --trace --trace-underscore --top-module activity_window --Mdir $(IDLE_BUILD)/obj -o gate_bench \
+	  $(CHECKS_BUILD)/cells.v $(SRAM_MODELS) $(IDLE_BUILD)/igloo_ifu.v $(BENCH_FILES) scripts/activity_window.sv \
+	  >$(IDLE_BUILD)/build.log 2>&1 || { tail -20 $(IDLE_BUILD)/build.log; exit 1; }
+
+idle-ratio:
+	@test -f $(IDLE_ODB) || { echo "FAIL: $(IDLE_ODB) is missing"; echo "IDLE RATIO FAIL"; exit 1; }
+	@$(MAKE) --no-print-directory $(IDLE_BUILD)/obj/gate_bench || { echo "IDLE RATIO FAIL"; exit 1; }
+	@echo "netlist and parasitics from $(IDLE_ODB)"
+	IFU_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) POWER_ODB=$(IDLE_ODB) POWER_SPEF=$(call spef_of,$(IDLE_ODB)) \
+	POWER_SCOPE=activity_window/bench/dut IDLE_RATIO_MAX_PCT=$(IDLE_RATIO_MAX_PCT) CHECK_THREADS=$(CHECK_THREADS) \
+	TYP_LIB_FILES="$(STDCELL_LIB)_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)" \
+	  scripts/idle_ratio.sh $(IDLE_BUILD)/obj/gate_bench $(IDLE_WORK) $(IDLE_WINDOWS)
+
+# The WFI window replaced by a stretch of sequential fetch.
+idle-ratio-fault:
+	scripts/expect_failure.sh "IDLE RATIO FAIL" "FAIL: idle power is" \
+	  $(MAKE) --no-print-directory idle-ratio IDLE_WINDOWS=tests/cases/idle_windows_busy.txt IDLE_WORK=$(IDLE_BUILD)/fault
+
+# SLEW WINDOW
+# Nets between the ECO revision's transition limit and the base's, at the
+# slow corner after routing. The figure is reported and not held.
+SLEW_ODB ?= $(FINAL_ODB)
+
+slew-window:
+	mkdir -p $(CHECKS_BUILD)
+	IFU_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) SLEW_ODB=$(SLEW_ODB) SLEW_SPEF=$(call spef_of,$(SLEW_ODB)) \
+	SLEW_WINDOW_LOW_NS=0.8 SLEW_WINDOW_HIGH_NS=1.2 \
+	SLOW_LIB_FILES="$(STDCELL_LIB)_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)" \
+	  $(OPENROAD_CHECK) -log $(CHECKS_BUILD)/slew_window.log scripts/slew_window.tcl >/dev/null; status=$$?; \
+	  grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components" $(CHECKS_BUILD)/slew_window.log; \
+	  tail -n 1 $(CHECKS_BUILD)/slew_window.log | grep -q "SLEW WINDOW" || echo "SLEW WINDOW FAIL"; exit $$status
+
+# A routed database that was never written.
+slew-window-fault:
+	scripts/expect_failure.sh "SLEW WINDOW FAIL" "FAIL: database .* is missing" \
+	  $(MAKE) --no-print-directory slew-window SLEW_ODB=$(CHECKS_BUILD)/slew-fault/5_route.odb CHECKS_BUILD=$(CHECKS_BUILD)/slew-fault

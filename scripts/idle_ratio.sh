@@ -1,0 +1,64 @@
+#!/usr/bin/env bash
+set -uo pipefail
+
+bench=$1
+work=$2
+windows=${3:-}
+mkdir -p "$work"
+
+fail() {
+  echo "FAIL: $1"
+  echo "IDLE RATIO FAIL"
+  exit 1
+}
+
+# WINDOWS
+# The workload run on the netlist prints its windows, unless a file gives them.
+if [ -z "$windows" ]; then
+  windows=$work/workload.log
+  "$bench" +test=workload +period_ns=8.333 >"$windows" 2>&1 || fail "the workload run on the netlist crashed ($windows)"
+  grep -q "^BENCH PASS" "$windows" || fail "the workload run on the netlist did not pass ($windows)"
+  grep -q "BENCH FAIL" "$windows" && fail "the workload run on the netlist failed ($windows)"
+  echo "workload on the netlist: BENCH PASS"
+fi
+[ -f "$windows" ] || fail "window file $windows is missing"
+
+figure() {
+  awk -v name="$1" '$1 == "FIGURE" && $2 == name { value = $3 } END { print value }' "$windows"
+}
+seq_start=$(figure seq_start_ns)
+seq_end=$(figure seq_end_ns)
+wfi_start=$(figure wfi_start_ns)
+wfi_end=$(figure wfi_end_ns)
+for value in "$seq_start" "$seq_end" "$wfi_start" "$wfi_end"; do
+  [[ $value =~ ^[0-9]+(\.[0-9]+)?$ ]] || fail "$windows lacks one of the four window figures"
+done
+awk -v a="$seq_start" -v b="$seq_end" -v c="$wfi_start" -v d="$wfi_end" 'BEGIN { exit !(b > a && d > c) }' \
+  || fail "a window in $windows ends before it starts"
+echo "sequential window $seq_start to $seq_end ns, WFI window $wfi_start to $wfi_end ns"
+
+# ACTIVITY
+for window in sequential wfi; do
+  if [ "$window" = sequential ]; then
+    from=$seq_start
+    to=$seq_end
+  else
+    from=$wfi_start
+    to=$wfi_end
+  fi
+  rm -f "$work/$window.vcd"
+  "$bench" +test=workload +period_ns=8.333 +activity_from_ns="$from" +activity_to_ns="$to" \
+    +activity_file="$work/$window.vcd" >"$work/$window.log" 2>&1
+  grep -q "^ACTIVITY WINDOW" "$work/$window.log" && [ -s "$work/$window.vcd" ] \
+    || fail "no activity was dumped for the $window window ($work/$window.log)"
+done
+
+# POWER
+POWER_SEQ_VCD=$work/sequential.vcd POWER_WFI_VCD=$work/wfi.vcd \
+  openroad -exit -no_init -threads "${CHECK_THREADS:-4}" -log "$work/power.log" scripts/idle_power.tcl >/dev/null
+status=$?
+grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components" "$work/power.log" | tail -20
+if [ $status -ne 0 ] && ! tail -1 "$work/power.log" | grep -q "IDLE RATIO FAIL"; then
+  fail "the power analysis stopped ($work/power.log)"
+fi
+exit $status
