@@ -1,15 +1,17 @@
 # PROJECT TESTS
-# make test is what CI runs. Each step runs even when an earlier one fails.
+# make test is what CI runs. Every step runs, in parallel, even when another
+# fails. The mutant runs take six cores and the flow eight.
 TEST_PYTHON ?= /usr/bin/python3
 SIGNOFF_CI_OUT ?= build/signoff-ci
+SIGNOFF_CI_CORES ?= 6
 
 .PHONY: test signoff-function model-tests
 
 test:
-	scripts/run_checks.sh signoff-function model-tests ci-flow reset-x reset-x-fault
+	scripts/run_checks.sh --parallel signoff-function ci-flow model-tests reset-x reset-x-fault
 
 signoff-function:
-	signoff run signoff/igloo_ifu.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(SIGNOFF_CI_OUT)
+	signoff run signoff/igloo_ifu.toml --only lock,design,bench,mutants -j $(SIGNOFF_CI_CORES) --out $(SIGNOFF_CI_OUT)
 
 model-tests:
 	$(TEST_PYTHON) -m pytest -q model
