@@ -10,7 +10,7 @@ RESULTS = $(BUILD)/results/ihp-sg13g2/igloo_ifu/base
 NETLIST = $(BUILD)/synth/igloo_ifu.v
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk
 
-.PHONY: synth floorplan place cts check-floorplan signoff-early ci-flow picture clean-flow
+.PHONY: synth floorplan place cts route final gds signoff clock-report check-floorplan signoff-early ci-flow picture clean-flow
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -40,6 +40,30 @@ place: $(NETLIST)
 
 cts: $(NETLIST)
 	$(ORFS) cts
+
+route: $(NETLIST)
+	$(ORFS) route
+
+# Fill cells, the final report and the GDS
+final: $(NETLIST)
+	$(ORFS) finish
+
+gds: final
+
+# SIGN-OFF
+# The whole sign-off takes hours at this size.
+SIGNOFF_OUT ?= build/signoff-full
+signoff: final
+	signoff run signoff/igloo_ifu.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(NUM_CORES)
+
+# Insertion delay and skew by root gate, and hold buffers on macro inputs.
+# Placement parasitics unless CLOCK_SPEF names an extraction.
+CLOCK_ODB ?= $(RESULTS)/4_cts.odb
+CLOCK_SPEF ?=
+clock-report:
+	CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF) PLATFORM_DIR=$(PLATFORM_DIR) \
+	CLOCK_LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)" \
+	openroad -exit -no_init -threads $(NUM_CORES) -log $(BUILD)/clock_report.log scripts/clock_report.tcl
 
 # CHECKS
 CHECK_ODB ?= $(RESULTS)/3_place.odb

@@ -58,14 +58,24 @@ export POST_GLOBAL_PLACE_TCL = $(IFU_ROOT)/flow/scripts/scan_stitch.tcl
 export POST_RESIZE_TCL = $(IFU_ROOT)/flow/scripts/place.tcl
 export POST_DETAIL_PLACE_TCL = $(IFU_ROOT)/flow/scripts/supply.tcl
 
+# Slew and load repair aims 30% under the limits. In the first routed run,
+# extracted wires at the slow corner put 179 pins above 1.2 ns and nine
+# above their load limit, which repair at global route had not seen.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 30
+
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on clock nets too.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(IFU_ROOT)/flow/scripts/clock.tcl
-export HOLD_SLACK_MARGIN = 0.05
+# A margin of 0.05 ns left input ports 0.09 ns short of hold at the fast
+# corner once routed.
+export HOLD_SLACK_MARGIN = 0.15
 
 # ROUTING AND FILL
+export PRE_GLOBAL_ROUTE_TCL = $(IFU_ROOT)/flow/scripts/global_route.tcl
+
 # Decap cells break the kit's Metal1 rules, so fill uses filler cells alone.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

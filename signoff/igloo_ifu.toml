@@ -1,10 +1,18 @@
 include = "signoff/igloo_ifu.limits.toml"
 design = "design.json"
 
+# About 43,000 cells and nine macros on a 3.4 mm2 die, so every tool gets four
+# times its usual time
+patience = 4
+
+# The Makefile's BUILD, given with -D build=... for another run
+[vars]
+build = "build/igloo_ifu"
+
 [files]
-synth = "build/igloo_ifu/synth/igloo_ifu.v"
-odb = "build/igloo_ifu/results/ihp-sg13g2/igloo_ifu/base/6_final.odb"
-gds = "build/igloo_ifu/results/ihp-sg13g2/igloo_ifu/base/6_final.gds"
+synth = "$build/synth/igloo_ifu.v"
+odb = "$build/results/ihp-sg13g2/igloo_ifu/base/6_final.odb"
+gds = "$build/results/ihp-sg13g2/igloo_ifu/base/6_final.gds"
 
 # The chip's grid feeds the TopMetal1 pins and its drop adds to the block's,
 # so the block keeps 2% of the specification's 3% per rail. The limit itself
@@ -60,3 +68,53 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "test mode takes both resets straight from the pins, so the tester owns them"
+
+# Ring to core: the four event requests and the acknowledge of the core-reset
+# flag, each into its own ifu_sync2 in the bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request[*]_reg", "u_ring_node.reset_acknowledge_reg"]
+reason = "four-phase handshakes from ring_clk, each bit a level held until its acknowledge"
+
+# Core to ring: the four acknowledges and the core-reset flag, each into its
+# own ifu_sync2 in the ring node
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.acknowledge[*]_reg", "u_bridge.core_reset_flag_n_reg"]
+reason = "acknowledge levels of the four-phase handshakes, and the flag that rst_n sets and the ring acknowledges"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.config_data[*]_reg"]
+to = ["u_bridge.config_word[*]_reg"]
+reason = "held by the ring node while the configuration request is up, and loaded in the core only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_counters.snapshot[*]_reg"]
+to = ["u_ring_node.ring_out_data[*]_reg"]
+reason = "written by one capture in clk, and read by the ring node only after the synchronized snapshot acknowledge"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["axi_arlen", "axi_arsize", "axi_arburst", "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]"]
+reason = "every burst is one WRAP of two 8-byte beats to an 8-byte aligned address, so these AXI fields are fixed"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rlast", "axi_rresp[0]"]
+reason = "the burst is always two beats, so the refill unit counts them, and rresp bit 1 alone marks SLVERR and DECERR"
+
+# DECKS
+# Above 10,000 cells a release runs the kit's main rules alone. The extra rules
+# run on one core and take over an hour on this die, so routine runs match the
+# release.
+[decks]
+extra_rules = false
+
+# POWER
+# The workload run holds sequential hits and a WFI window, so its activity
+# covers the gated branches both running and stopped.
+[power]
+workload = "test=workload"

@@ -1,0 +1,99 @@
+Runs
+====
+
+Each run of the block flow that reached placement or beyond is listed here,
+failed ones too. Slack is the flow's own figure in ns, worst over the slow and
+fast corners. Cell area counts standard cells without macros (869,214 um2 for
+the nine SRAMs), and utilization counts cells and macros over the core. DRC is
+the detailed router's count after its last iteration. The full1 row gives each
+stage of that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - worst hold
+     - overflow
+     - DRC
+     - cell area (um2)
+     - utilization
+   * - real1
+     - before 7b16d21, uncommitted
+     - placement, then a clock tree trial
+     - -0.58
+     - -43.74
+     - -0.30
+     - not run
+     - not run
+     - 665,932
+     - 52.1%
+   * - real3
+     - f55d125 with uncommitted changes
+     - placement
+     - -0.07
+     - -1.49
+     - -0.38
+     - not run
+     - not run
+     - 671,161
+     - 49.8%
+   * - full1
+     - 96f5515
+     - placement
+     - -0.075
+     - -0.29
+     - -0.29
+     - not run
+     - not run
+     - 744,822
+     - 49.6%
+   * - full1
+     - 96f5515
+     - clock tree
+     - -0.481
+     - -28.4
+     - +0.050
+     - not run
+     - not run
+     - 863,154
+     - 53.2%
+   * - full1
+     - 96f5515
+     - global route
+     - -0.151
+     - -0.27
+     - +0.049
+     - 0
+     - not run
+     - 880,229
+     - 53.8%
+   * - full1
+     - 96f5515
+     - GDS
+     - -1.04
+     - -20.8
+     - -0.14
+     - 0
+     - 0
+     - 880,381
+     - 53.8%
+
+The real1 and real3 figures are the placement reports of those runs, and the
+real1 WNS is before setup repair. The full1 clock tree row is the flow's
+report after the tree, with area and utilization before the repair that follows
+it, and its slack after that repair. The full1 GDS row is the flow's final
+report on extracted parasitics with the flow's own constraints, which leave
+`scan_en` and `test_mode` free. The sign-off figures for that layout are in the
+record.
+
+Records
+-------
+
+.. toctree::
+   :maxdepth: 1
+
+   full1
