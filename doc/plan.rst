@@ -9,9 +9,11 @@ harden it as one flat block, `igloo_ifu`, in IHP SG13G2 at 120 MHz, with about
 31,000 standard cells and nine SRAM macros.
 
 What is seen at the ports is specified in the Igloo-IFU interface document.
-This plan follows it and does not repeat its tables. RTL freeze has not been
-declared yet, so the outline and every size below are planning figures. No
-figure in this plan has been measured on a netlist or a layout yet.
+This plan follows it and does not repeat its tables. The RTL is frozen at
+commit 0123e50 with the outline derived under Core outline. A later RTL change
+needs a reason from a report, a review finding or a failing test. Planning
+figures are marked as such, and measured ones name their run in the run
+table.
 
 Units and memories
 ------------------
@@ -290,9 +292,21 @@ Core outline
 ~~~~~~~~~~~~
 
 At 53% utilization the core needs (0.73 + 0.87) / 0.53 = 3.02 mm2. A 1.6:1
-rectangle of that area is 2,197 by 1,373 um, and we plan 2,200 by 1,380 um
-(3.04 mm2, 52.7%). The outline is recomputed from the first placed netlist and
-fixed at RTL freeze.
+rectangle of that area is 2,197 by 1,373 um, which was the planning outline.
+
+The floorplan script derives the outline from the synthesized netlist of the
+frozen RTL (run full2). Standard cells without synthesis buffers take
+559,795 um2. Swapping every flop for its scan twin and allowing 32% for the
+clock tree, hold buffers and repair gives 874,257 um2, and the macros add
+869,214 um2. At 53% the core is then (874,257 + 869,214) / 0.53 = 3.290 mm2,
+and a 1.6:1 rectangle of that area snapped to the site and row grid is
+2,293.92 by 1,432.62 um (4,779 sites by 379 rows, 3.286 mm2, 53.05%). The
+growth allowance of 32% comes from the first clock-tree run, in which 20%
+left the cells at 55% utilization after the tree.
+
+This outline is fixed at RTL freeze. The flow still reports the derived
+outline next to the fixed one, and the utilization check fails when the fixed
+outline no longer holds the derived cell area at 53% within half a point.
 
 Macro rows
 ~~~~~~~~~~
@@ -376,16 +390,20 @@ the core side of the ring handshakes, the configuration word and the counter
 snapshot registers. The snapshot registers have a local gate of their own.
 Register groups with an enable get local gates below the root gates.
 
-The root gates sit near the clock pin, so the trunk that stays on in WFI is
-short. Their delay adds to the insertion delay, and the hold ECO inherits it.
-We plan for about 2 ns of insertion at the slow corner, which is not measured
-yet.
+The root gates are one level below the port in the netlist. We planned about
+2 ns of insertion at the slow corner. The first routed run (full1) measured
+3.4 to 3.9 ns, with the root gates about 1.1 ns down a five-level H-tree,
+because the placer spreads the gates towards their registers. Skew over all
+`clk` sinks was 0.48 ns after the tree and 0.56 ns routed. The hold ECO
+inherits this insertion delay.
 
 The macros' clock pins are behind the fetch gate and are balanced with the
 register clock at first. An early macro clock would help only hold on macro
 inputs, and it would cost every path into a macro, including the next-fetch
 loop. We use it only if the first clock-tree run's hold-buffer count on macro
-inputs calls for it.
+inputs calls for it. In run full1 the tree put 55 hold buffers on 55 of the
+664 macro inputs that logic drives (898 um2, about 0.1% of cell area), so the
+macro clocks stay balanced with the registers.
 
 `ring_clk` enters on the west edge and clocks only the ring node and the ring
 side of the handshakes. It is asynchronous to `clk`. Every ring-to-core event
@@ -650,11 +668,8 @@ flat. Flat timing with the chip's top belongs to integration.
 Status
 ~~~~~~
 
-No bench run, sign-off run or layout figure has a result yet. In particular:
-
-- placed timing at the slow corner has been started and has no result yet,
-- the first clock-tree run, and with it the hold-buffer count on macro inputs,
-  has not been run,
-- the ECO revision's sign-off with `igloo_ifu_eco` has not been run,
-- static IR drop against the block's 2% has not been run,
-- the idle ratio is not measured yet.
+The run table lists every layout run with its figures. The whole sign-off of
+run full1, on the RTL before the last timing changes, passed 20 checks and
+failed setup, hold, slew, load and clock slew. Every open item stands in the
+sign-off configuration's pending list with its figure. The ECO revision's
+configuration `igloo_ifu_eco` exists, and its sign-off has not passed yet.

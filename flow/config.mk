@@ -37,6 +37,9 @@ export SDC_FILE = $(IFU_SDC)
 # tree and repair added 32% to the area of the scanned cells in the first run
 # through the clock tree.
 export CORE_UTILIZATION = 53
+# Outline fixed at RTL freeze: 4,779 sites by 379 rows, derived in the plan.
+export IFU_CORE_WIDTH = 2293.92
+export IFU_CORE_HEIGHT = 1432.62
 export CORE_ASPECT_RATIO = 0.625
 export IFU_REPAIR_GROWTH = 0.32
 export CORE_MARGIN = 20

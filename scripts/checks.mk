@@ -11,7 +11,7 @@ test:
 	scripts/run_checks.sh --parallel signoff-function ci-flow model-tests reset-x reset-x-fault
 
 signoff-function:
-	signoff run signoff/igloo_ifu.toml --only lock,design,bench,mutants -j $(SIGNOFF_CI_CORES) --out $(SIGNOFF_CI_OUT)
+	signoff run signoff/igloo_ifu.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CI_CORES) --out $(SIGNOFF_CI_OUT)
 
 model-tests:
 	$(TEST_PYTHON) -m pytest -q model

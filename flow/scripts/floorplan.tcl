@@ -45,6 +45,14 @@ set final_cell_area [expr {($cell_area + $scan_growth) * (1.0 + $::env(IFU_REPAI
 set core_area [expr {($final_cell_area + $macro_area) / $utilization}]
 set core_width [snap [expr {sqrt($core_area / $aspect)}] $site_width]
 set core_height [snap [expr {$core_width * $aspect}] $row_height]
+
+# The outline was fixed at RTL freeze from the derivation above. The derived
+# figure is still reported, so a drift of the design against it shows.
+if {[info exists ::env(IFU_CORE_WIDTH)]} {
+  utl::report [format "Derived outline: core %.1f x %.1f um" $core_width $core_height]
+  set core_width $::env(IFU_CORE_WIDTH)
+  set core_height $::env(IFU_CORE_HEIGHT)
+}
 set margin_x [snap $::env(CORE_MARGIN) $site_width]
 set margin_y [snap $::env(CORE_MARGIN) $row_height]
 set core_x $margin_x
