@@ -269,7 +269,7 @@ accepted range of `BTT_DEPTH` moves the count by about 720 flops either way.
 Cell count
 ~~~~~~~~~~
 
-The first full synthesis (flow/synth.tcl, slow Liberty, run 2 in the run
+The first full synthesis (flow/synth.tcl, slow Liberty, RTL of run real3 in the run
 table) counted cells with buffers and ties aside:
 
 =========== ============= ================= ===========
