@@ -87,3 +87,4 @@ clean-flow:
 	rm -rf $(BUILD)
 
 include scripts/checks.mk
+include flow/eco/eco.mk

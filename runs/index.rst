@@ -97,3 +97,4 @@ Records
    :maxdepth: 1
 
    full1
+   eco1

@@ -1,0 +1,2 @@
+set ifu_mode shift
+source flow/constraints/eco/igloo_ifu.sdc
