@@ -53,8 +53,13 @@ gds: final
 # SIGN-OFF
 # The whole sign-off takes hours at this size.
 SIGNOFF_OUT ?= build/signoff-full
+# The project's own checks run whatever the command's verdict, and either
+# failure fails the target.
 signoff: final
-	signoff run signoff/igloo_ifu.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(NUM_CORES)
+	status=0; \
+	signoff run signoff/igloo_ifu.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory project-checks || status=1; \
+	exit $$status
 
 # Insertion delay and skew by root gate, and hold buffers on macro inputs.
 # Placement parasitics unless CLOCK_SPEF names an extraction.
