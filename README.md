@@ -18,9 +18,11 @@ logic in the central band.
 The block is **not signed off**. The RTL is frozen at commit 0123e50, with the
 outline fixed at 2,293.92 by 1,432.62 um. The first whole sign-off run (run
 full1, commit 96f5515, the RTL before the last timing changes) reached GDS and
-passed 20 checks, among them bench, gate-level simulation, coverage,
-equivalence, crossings, routing, antennas, grid, IR drop and LVS. Setup, hold,
-slew, load, clock slew and the mutant bar fail, and DRC has no figure yet.
+passed 22 checks, among them bench, gate-level simulation, coverage,
+equivalence, crossings, routing, antennas, grid, IR drop, DRC (the kit's main
+rules; the extra rules, which a release leaves out above 10,000 cells, were
+not run) and LVS. Setup, hold, slew, load, clock slew and the mutant bar
+fail. The rtl check fails only because the layout predates the frozen RTL.
 Every open item stands in `signoff/pending` with its figure. The ECO revision
 (`signoff/igloo_ifu_eco.toml`) is being brought up and has not signed off.
 
@@ -41,6 +43,8 @@ otherwise; bench figures come from the frozen RTL.
 | cell count | about 31,000 | 28,324 logic cells at the first synthesis, 31,223 at freeze | synthesis |
 | outline | 1.6:1 at 53% | 2,293.92 by 1,432.62 um, derived for 53.05% | floorplan |
 | static IR drop | 3% per rail, 2% kept by the block | 0.10% on VDD, 0.05% on VSS | full1 sign-off |
+| DRC, LVS | no marker, every pin on its net | 0 markers (main rules), LVS clean | full1 sign-off |
+| power | none stated | 54.1 mW on the workload at typical | full1 sign-off |
 | idle power | at most 15% of full load | 6.7% (estimate: clock-tree netlist, estimated parasitics) | idle-ratio check on full1 |
 | hold buffers | under 8% of cell area | 1.4% after the tree | utilization check on full1 |
 | mutants | 26 of 30, 14 of 20 in control | 23 of 30, 19 of 20 (open) | signoff mutants |
@@ -88,6 +92,5 @@ The test command is `make test`, which CI runs.
 - Clock slew at typical on four register clock pins.
 - Mutants: 23 of 30. Six survivors change nothing at the ports, and the bench
   has no short test for the seventh.
-- DRC has no figure on run full1.
 - The ECO revision has not signed off, and the hand-off views other than GDS
   are not built by the Makefile yet.
