@@ -81,6 +81,26 @@ stage of that run.
      - 0
      - 880,381
      - 53.8%
+   * - full2
+     - 0123e50 (frozen RTL)
+     - placement
+     - +0.04
+     - 0.00
+     - not read
+     - not run
+     - not run
+     - 745,937
+     - 49%
+   * - full2
+     - 0123e50 (frozen RTL)
+     - clock tree
+     - -2.43
+     - -73.9
+     - not read
+     - not run
+     - not run
+     - 860,303
+     - 53%
 
 The real1 and real3 figures are the placement reports of those runs, and the
 real1 WNS is before setup repair. The full1 clock tree row is the flow's
@@ -97,4 +117,5 @@ Records
    :maxdepth: 1
 
    full1
+   full2
    eco1
