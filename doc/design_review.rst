@@ -108,7 +108,8 @@ came from a second reading of the plan.
      - `igloo_ifu_eco` includes its own limits file, with the base limits,
        hold uncertainty [0.06, 0.25], `max_slew_ns` 0.8 and a goal of at most
        3% touched.
-     - sign-off with `igloo_ifu_eco`, not run yet
+     - sign-off with `igloo_ifu_eco`; the configuration validates, and the
+       ECO has no database to sign off yet (run eco1)
    * - R12
      - The loop budget left out `A_MEN` setup, clock-path OCV and the scan
        flop's setup, and used the best-case SRAM clock-to-out. The loop margin
@@ -118,8 +119,9 @@ came from a second reading of the plan.
      - Budget recomputed. Macro clocks start balanced, with an early macro
        clock only if hold buffers on macro inputs call for it. Macro input
        slew is held to 0.595 ns.
-     - placed timing at slow (started, no result yet), then the hold-buffer
-       count on macro inputs after the first clock-tree run (not run yet)
+     - placed timing at slow (run full2, +0.04 ns), and the hold-buffer count
+       on macro inputs after the first tree (run full1: 55 buffers on 664
+       inputs, so macro clocks stay balanced)
    * - R13
      - A stale pointer is found by the F2 compare, so decode cannot see the
        packet only one cycle late as the requirement reads.
@@ -133,7 +135,8 @@ came from a second reading of the plan.
      - moderate
      - The block takes 2% in its own configuration and the integration notes
        leave 1% to the chip.
-     - sign-off's static IR check at the block's 2%, not run yet
+     - sign-off's static IR check against the block's 2% goal (run full1:
+       0.10% on VDD, 0.05% on VSS)
    * - A1
      - A BTB entry aliases the inside of a 32-bit instruction (PC[19:11]
        matches and the slot check passes). Execute redirects to the next
