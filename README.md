@@ -33,7 +33,7 @@ otherwise; bench figures come from the frozen RTL.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup | 8.333 ns at 1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty | WNS -1.59 ns, 428 endpoints (open) | full1 sign-off |
+| core clock, setup | 8.333 ns at 1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty | WNS -1.59 ns, 428 endpoints (open); frozen RTL placed at +0.04 ns (estimate: placement parasitics) | full1 sign-off; full2 placement |
 | hold | 0.04 ns uncertainty, slow and fast corners | WNS -0.093 ns at fast, 8 endpoints (open) | full1 sign-off |
 | maximum transition | 1.2 ns | 179 pins over, worst 2.26 ns (open) | full1 sign-off |
 | throughput on sequential hits | one packet per cycle | 1000 packets per kcycle | bench, workload and sequential |
@@ -86,7 +86,9 @@ The test command is `make test`, which CI runs.
 
 - Setup at the slow corner: the worst paths end at clock-gate enables of
   local gates, whose clock arrives early, and at the F1 trained bit. The
-  frozen RTL shortens the second kind, and the next run measures it.
+  frozen RTL shortens the second kind and meets timing at placement (run
+  full2), but its clock-tree report falls to -2.43 ns on ring paths, which is
+  not diagnosed yet, and full2 has no routed figure.
 - Hold at the fast corner, slew and load: the flow now repairs with 30% slew
   and load margins and a 0.15 ns hold margin, not yet measured on a routed run.
 - Clock slew at typical on four register clock pins.
