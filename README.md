@@ -96,3 +96,21 @@ The test command is `make test`, which CI runs.
   has no short test for the seventh.
 - The ECO revision has not signed off, and the hand-off views other than GDS
   are not built by the Makefile yet.
+
+## Known weaknesses
+
+- In the filter state a fetch at a BTT target reads the BTT only when its own
+  branch came from the BTT, so a chain of taken branches inside a loop keeps
+  reading the BTB. Predictions are unaffected; the power saving is smaller
+  than the specification's loop filter rule allows.
+- The reference model and the RTL differ in two details that change no
+  packet: the RTL forwards a queued BTB write to a fetch predicted from the
+  BTT, and it writes back the sequential pointer of a call line through the
+  return, so the model counts a few more four-way fetches on the calls
+  program.
+- The bench cannot provoke the ring's busy status, checks counters 3 to 7
+  only by their rules (not by exact counts), and covers review finding R5
+  functionally, since a pending pointer write cannot be forced from the ports.
+- The scan shift simulation runs without delays, so it proves chain order,
+  length and clocking, not shift timing.
+- The kit's extra DRC rules have not been run on any layout.
