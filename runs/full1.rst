@@ -189,3 +189,19 @@ drivers sit up to 700 um away (`_43154_` at x = 1,110 um drives `_47203_`
 at x = 1,678 um through 179 fF), and on the `scan_en` tree. Repair at global
 route, on estimated wires, did not buffer them. For the next run the flow
 repairs slew and load with a 30% margin and hold with 0.15 ns.
+
+Project checks
+--------------
+
+`make project-checks` on the final database of full1 passed every check and
+every fault run:
+
+========================= ==============================================
+check                     figure
+========================= ==============================================
+scan-shift                8 chains shift on the final netlist
+reset-x                   6 control outputs known in 2,168 cycles
+utilization               53.76% routed, 874 hold buffers (1.62%)
+idle-ratio                6.74% (3.17 mW against 47.06 mW, typical)
+slew-window               124 nets between 0.8 and 1.2 ns (0.29%)
+========================= ==============================================

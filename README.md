@@ -41,12 +41,14 @@ otherwise; bench figures come from the frozen RTL.
 | redirect to first packet on a hit | at most 5 cycles | 4 | bench, all runs |
 | stale way pointer | one replayed fetch | 2 cycles at decode | bench, pointers |
 | cell count | about 31,000 | 28,324 logic cells at the first synthesis, 31,223 at freeze | synthesis |
-| outline | 1.6:1 at 53% | 2,293.92 by 1,432.62 um, derived for 53.05% | floorplan |
+| outline | 1.6:1 at 53% | frozen outline 2,293.92 by 1,432.62 um, derived for 53.05%; full1 routed at 53.76% | floorplan; utilization check on full1 |
 | static IR drop | 3% per rail, 2% kept by the block | 0.10% on VDD, 0.05% on VSS | full1 sign-off |
 | DRC, LVS | no marker, every pin on its net | 0 markers (main rules), LVS clean | full1 sign-off |
 | power | none stated | 54.1 mW on the workload at typical | full1 sign-off |
-| idle power | at most 15% of full load | 6.7% (estimate: clock-tree netlist, estimated parasitics) | idle-ratio check on full1 |
-| hold buffers | under 8% of cell area | 1.4% after the tree | utilization check on full1 |
+| idle power | at most 15% of full load | 6.74% (3.17 mW in WFI against 47.06 mW on sequential hits, typical corner, final netlist with extracted parasitics) | idle-ratio check on full1 |
+| hold buffers | under 8% of cell area | 874 buffers, 1.62% of cell area | utilization check on full1 |
+| nets between 0.8 and 1.2 ns (ECO risk) | fit in the ECO's 3% | 124 nets, 0.29% | slew-window check on full1 |
+| scan | full scan, one chain group per clock | 8 chains shift on the final netlist (7 on `clk`, 1 on `ring_clk`) | scan-shift check on full1 |
 | mutants | 26 of 30, 14 of 20 in control | 23 of 30, 19 of 20 (open) | signoff mutants |
 | coverage | 90% of lines and branches | 99.6% of lines, 99.2% of branches | signoff coverage |
 
