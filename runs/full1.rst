@@ -169,11 +169,11 @@ ir                      passed, 1.24 mV (0.10%) on VDD and 0.62 mV (0.05%) on VS
 routing, antenna, grid  passed
 crossings, structure    passed
 equiv, gatesim          passed
-rtl                     failed on this run's global route database, where 4,795
-                        registers' next states differ, because the layout predates
-                        0123e50; the run on the final database had not finished
-drc, lvs                no result: the second run was still holding the GDS to the
-                        database when this record was written
+rtl                     failed: 4,795 registers' next states differ, because the
+                        layout predates the frozen RTL (0123e50)
+drc, lvs                passed in a later whole run with `extra_rules = false`
+                        (28 minutes, SIGNOFF FAIL with 22 checks passed): the
+                        kit's main rules find no marker, and LVS is clean
 mutants                 76.7% of 30 caught (at least 85%), on the newer RTL
 ======================= =============================================================
 
