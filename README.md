@@ -24,7 +24,8 @@ rules; the extra rules, which a release leaves out above 10,000 cells, were
 not run) and LVS. Setup, hold, slew, load, clock slew and the mutant bar
 fail. The rtl check fails only because the layout predates the frozen RTL.
 Every open item stands in `signoff/pending` with its figure. The ECO revision
-(`signoff/igloo_ifu_eco.toml`) is being brought up and has not signed off.
+(`signoff/igloo_ifu_eco.toml`) has its script and configuration but no ECO
+database yet, since the ECO run stops in detailed routing (run eco1).
 
 ## Targets and results
 
