@@ -47,8 +47,10 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 
 # SIGN-OFF
 # The command on the ECO configuration, then the project's own checks that
-# apply to a layout: utilization with the hold-buffer share, and the idle
-# ratio. Both checks run whatever the command's verdict.
+# apply to a layout: utilization with the hold-buffer share, the idle ratio
+# and the scan shift through the ECO netlist. Each check runs whatever the
+# command's verdict. Reset-x reads the RTL, which the ECO leaves unchanged,
+# and the slew window is a base figure, so neither runs again here.
 ECO_SIGNOFF_OUT ?= build/signoff-eco
 ECO_CHECKS_BUILD ?= $(BUILD)/checks-eco
 
@@ -58,5 +60,7 @@ eco-signoff: $(ECO_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory utilization UTILIZATION_ODBS="eco $(ECO_RESULTS)/6_final.odb" \
 	  CHECKS_BUILD=$(ECO_CHECKS_BUILD) || status=1; \
 	$(MAKE) --no-print-directory idle-ratio IDLE_ODB=$(ECO_RESULTS)/6_final.odb \
+	  CHECKS_BUILD=$(ECO_CHECKS_BUILD) || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(ECO_RESULTS)/6_final.odb \
 	  CHECKS_BUILD=$(ECO_CHECKS_BUILD) || status=1; \
 	exit $$status
