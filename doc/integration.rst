@@ -252,29 +252,48 @@ edge can break the antenna rule in the chip's GDS while the router sees
 nothing. The chip should place an antenna diode (`sg13g2_antennanp`) at each
 block input and at each gate that a block output drives.
 
-Checks on run full1
--------------------
+Read-back
+---------
 
-The views were built from the final database of run full1 with the base
-constraints, and read back as follows:
+`make views-check` reads each revision's views back as the chip reads them,
+each part in a fresh session, and fails on a missing view, a read or link
+error, or a view that disagrees with the others:
 
-- the LEF, in a fresh OpenROAD session after the technology LEF, has 417
-  signal pins on the edges and layers of the pin table, VDD (30 shapes) and VSS
-  (31 shapes) on TopMetal1, and obstructions on Metal1 to TopMetal1;
-- both Liberty views parse in OpenSTA, with `clk` and `ring_clk` as clock pins,
-  204 setup, 202 hold and 191 clock-to-output arcs, and the fast
-  clock-to-output at a median of 0.44 times the slow one (`dec_valid`
-  2.49 ns against 6.08 ns);
-- the netlist without supply pins with each SPEF and the functional SDC, and
-  with the slow SPEF and the shift SDC, read into fresh OpenSTA sessions,
-  give the worst slacks of the block's sign-off of that layout (setup
-  -1.59 ns at slow and 2.20 ns at fast, hold -0.07 ns at slow and -0.09 ns at
-  fast, and 27.14 ns of setup and -0.07 ns of hold in shift at slow);
-- the netlist with supply pins links in OpenSTA with all 42,969 instances.
+- the LEF, after the technology LEF alone, must have one signal pin for each
+  port of the netlist, by name, VDD and VSS on TopMetal1 only, and
+  obstructions;
+- both Liberty views must have `clk` and `ring_clk` as clock pins and equal
+  counts of setup, hold and clock-to-output arcs, and every fast
+  clock-to-output must lie below its slow one with a median ratio of at most
+  0.8 (a fast view written with the slow corner loaded fails here);
+- both netlists must link with the same instance count;
+- the netlist with each corner's SPEF and the functional SDC, and with the
+  slow SPEF and the shift SDC, must read without messages, with parasitics on
+  every driver that has a load. The worst slacks are printed and not judged.
 
-The GDS view is the flow's own file and was not checked again. No ECO
-database has been written yet (run eco1), so the ECO revision's views have
-not been built. The ECO constraints were run through the same scripts on run
-full1's base database, which tests the scripts and not the ECO layout. Its
-SDC views carry the revision's 60 ps and 0.8 ns, and its Liberty views equal
-the base ones.
+`make views-check-fault` runs the same check on the base views with the slow
+model copied over the fast one, and must fail on the fast clock-to-output.
+
+On the views of closure4 and eco4 both revisions passed:
+
+================================== ========================== ==========================
+read-back                          base (closure4)            ECO (eco4)
+================================== ========================== ==========================
+signal pins, against netlist ports 417 of 417                 417 of 417
+VDD, VSS shapes on TopMetal1       31, 31                     31, 31
+setup, hold, clock-to-output arcs  204, 202, 191 in each view 204, 202, 191 in each view
+fast to slow clock-to-output       median 0.43, highest 0.44  median 0.43, highest 0.44
+instances in both netlists         47,999                     48,141
+setup, hold at slow (func)         +0.095, +0.295 ns          +0.043, +0.272 ns
+setup, hold at fast (func)         +2.355, +0.079 ns          +2.356, +0.056 ns
+setup, hold at slow (shift)        +27.805, +0.295 ns         +27.806, +0.272 ns
+================================== ========================== ==========================
+
+The slacks on the views equal the sign-off figures of both runs. In every
+session 530 drivers have no parasitics, and each connects to nothing: 496
+dummy loads of the clock tree, the unread inputs `axi_rlast` and
+`axi_rresp[0]`, and the unused outputs `A_DOUT[24]` to `A_DOUT[31]` of the
+four tag SRAMs. The netlist with supply pins draws a warning at each supply
+connection, since neither the standard-cell Liberty nor OpenSTA's reading of
+the SRAM Liberty has supply pins. The GDS view is the flow's own file and is
+not read back.

@@ -129,3 +129,63 @@ $(REVISIONS:=/igloo_ifu_func.sdc): %/igloo_ifu_func.sdc: %/igloo_ifu_$(SLOW_CORN
 $(REVISIONS:=/igloo_ifu_shift.sdc): %/igloo_ifu_shift.sdc: %/igloo_ifu_$(SLOW_CORNER).spef %/igloo_ifu_$(FAST_CORNER).spef \
     flow/views/constraints.tcl $(VIEWS_CONSTRAINTS)
 	$(call write_constraints,shift)
+
+# READ-BACK
+# Each revision's views are read back as the chip reads them, each part in a
+# fresh session, and never rebuilt here: a missing view fails the check. Every
+# session runs whatever the verdict of the others.
+VIEWS_CHECK_BUILD ?= $(BUILD)/checks-views
+VIEWS_CHECK_IN ?= $(VIEWS_OUT)/base
+VIEWS_CHECK_OUT ?= $(VIEWS_CHECK_BUILD)/base
+VIEWS_CHECK_RATIO_MAX ?= 0.8
+VIEWS_CHECK_QUIET = ^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components
+VIEWS_CHECK_ENV = VIEWS_CHECK_DIR=$(VIEWS_CHECK_IN) VIEWS_SLOW_CORNER=$(SLOW_CORNER) VIEWS_FAST_CORNER=$(FAST_CORNER)
+
+# $(1) log name, $(2) tool, $(3) step and its settings
+define views_session
+	$(VIEWS_CHECK_ENV) $(3) $(2) scripts/views_check.tcl >$(VIEWS_CHECK_OUT)/$(1).log 2>&1; session=$$?; \
+	grep -v "$(VIEWS_CHECK_QUIET)" $(VIEWS_CHECK_OUT)/$(1).log; \
+	if [ $$session -ne 0 ]; then status=1; grep -q "^FAIL" $(VIEWS_CHECK_OUT)/$(1).log \
+	  || echo "FAIL: the $(1) session stopped"; fi;
+endef
+
+VIEWS_CHECK_OPENROAD = openroad -exit -no_init -threads $(CHECK_THREADS)
+VIEWS_CHECK_STA = sta -exit -no_init -no_splash -threads $(CHECK_THREADS)
+
+.PHONY: views-check views-check-revision views-check-fault
+
+views-check:
+	@failed=""; for revision in base eco; do \
+	  $(MAKE) --no-print-directory views-check-revision VIEWS_CHECK_IN=$(VIEWS_OUT)/$$revision \
+	    VIEWS_CHECK_OUT=$(VIEWS_CHECK_BUILD)/$$revision || failed="$$failed $$revision"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed revisions:$$failed"; echo "VIEWS CHECK FAIL"; exit 1; fi
+
+views-check-revision:
+	@mkdir -p $(VIEWS_CHECK_OUT)
+	@echo "views in $(VIEWS_CHECK_IN)"
+	@status=0; \
+	$(call views_session,lef,$(VIEWS_CHECK_OPENROAD),VIEWS_CHECK_STEP=lef VIEWS_TECH_LEF=$(VIEWS_TECH_LEF)) \
+	$(call views_session,liberty,$(VIEWS_CHECK_STA),VIEWS_CHECK_STEP=liberty VIEWS_CHECK_RATIO_MAX=$(VIEWS_CHECK_RATIO_MAX)) \
+	$(call views_session,netlist,$(VIEWS_CHECK_STA),VIEWS_CHECK_STEP=netlist VIEWS_LIBS="$(VIEWS_SLOW_LIBS)") \
+	$(call views_session,timing_$(SLOW_CORNER)_func,$(VIEWS_CHECK_STA),VIEWS_CHECK_STEP=timing \
+	  VIEWS_CORNER=$(SLOW_CORNER) VIEWS_MODE=func VIEWS_LIBS="$(VIEWS_SLOW_LIBS)") \
+	$(call views_session,timing_$(FAST_CORNER)_func,$(VIEWS_CHECK_STA),VIEWS_CHECK_STEP=timing \
+	  VIEWS_CORNER=$(FAST_CORNER) VIEWS_MODE=func VIEWS_LIBS="$(VIEWS_FAST_LIBS)") \
+	$(call views_session,timing_$(SLOW_CORNER)_shift,$(VIEWS_CHECK_STA),VIEWS_CHECK_STEP=timing \
+	  VIEWS_CORNER=$(SLOW_CORNER) VIEWS_MODE=shift VIEWS_LIBS="$(VIEWS_SLOW_LIBS)") \
+	if [ $$status -eq 0 ]; then echo "VIEWS CHECK PASS"; else echo "VIEWS CHECK FAIL"; fi; exit $$status
+
+# The base revision's views with the slow timing model copied over the fast
+# one, its library renamed so that both still read as separate libraries.
+VIEWS_CHECK_FAULT = $(VIEWS_CHECK_BUILD)/fault
+
+views-check-fault:
+	rm -rf $(VIEWS_CHECK_FAULT)
+	mkdir -p $(VIEWS_CHECK_FAULT)/views
+	cp $(filter-out %.gds %_$(FAST_CORNER).lib,$(BASE_VIEWS)) $(VIEWS_CHECK_FAULT)/views
+	sed 's/^library (igloo_ifu_$(SLOW_CORNER))/library (igloo_ifu_$(FAST_CORNER))/' \
+	  $(VIEWS_OUT)/base/igloo_ifu_$(SLOW_CORNER).lib >$(VIEWS_CHECK_FAULT)/views/igloo_ifu_$(FAST_CORNER).lib
+	scripts/expect_failure.sh "VIEWS CHECK FAIL" "FAIL: fast clock-to-output" \
+	  $(MAKE) --no-print-directory views-check-revision VIEWS_CHECK_IN=$(VIEWS_CHECK_FAULT)/views \
+	  VIEWS_CHECK_OUT=$(VIEWS_CHECK_FAULT)/check

@@ -53,8 +53,15 @@ On the base's final database the project's checks pass: scan shift through
 all eight chains, the reset X check, utilization with the hold-buffer share,
 the idle ratio and the slew window (8 nets between 0.8 and 1.2 ns), each also
 seen to fail on its bad input. On the ECO database utilization with the
-hold-buffer share and the idle ratio pass. Scan shift, the reset X check and
-the slew window were not run there.
+hold-buffer share and the idle ratio pass, and scan shift through all eight
+chains passes on the ECO netlist. The reset X check reads the RTL, which the
+ECO leaves unchanged, and the slew window is a base figure.
+
+`make views` built both revisions' views from closure4 and eco4, and
+`make views-check` read them back in fresh sessions: LEF pins, Liberty arcs
+at both corners (fast clock-to-output at a median of 0.43 times the slow
+one), both netlists, and timing on the netlist with the views' SPEF and SDC,
+which gives the sign-off slacks of each run (doc/integration.rst).
 
 ## Targets and results
 
@@ -83,7 +90,7 @@ both revisions' netlists.
 | power | none stated | 58.1 mW on the workload at typical (estimate: typical corner, zero-delay activity) | 58.2 mW (estimate, as for the base) |
 | idle power | at most 15% of full load | 3.77% (1.94 mW in WFI against 51.6 mW on sequential hits, typical corner, extracted parasitics) | 3.76% (1.94 mW against 51.7 mW) |
 | hold buffers | under 8% of cell area | 3,060, 5.49% | 3,061, 5.47% |
-| scan | full scan, one chain group per clock | 8 chains shift on the final netlist (7 on `clk`, 1 on `ring_clk`) | not run on the ECO netlist |
+| scan | full scan, one chain group per clock | 8 chains shift on the final netlist (7 on `clk`, 1 on `ring_clk`) | 8 chains shift on the ECO netlist |
 | mutants | 26 of 30 (85%), 14 of 20 in control | 25 of 30, 20 of 20 in control (open) | 25 of 30 (open) |
 | coverage | 90% of lines and branches | 99.6% of lines, 99.2% of branches | the same |
 
@@ -105,6 +112,7 @@ The test command is `make test`, which CI runs.
 | `make eco`, `make eco-gds` | the ECO revision from the base's final (closure) database |
 | `make signoff` | both revisions to GDS, each with its whole sign-off and the project's checks |
 | `make views` | for each revision: GDS, abstract LEF, Liberty at slow and fast, netlists with and without supply pins, SPEF at slow and fast, SDC per mode, in `build/igloo_ifu/views` |
+| `make views-check` | each revision's views read back in fresh sessions: LEF pins against the netlist, both Liberty views' arcs with the fast clock-to-output below the slow one, both netlists linked, and the netlist with each SPEF and SDC; `make views-check-fault` must fail on a fast view that holds the slow delays |
 | `make signoff-extra-drc` | the kit's extra DRC rules on a revision's GDS (`EXTRA_DRC_VARIANT=closure` or `eco`) |
 | `make project-checks` | scan shift through every chain, the reset check, utilization and hold-buffer share, the idle ratio and the slew window, each also on a bad input |
 | `make clock-report` | insertion delay and skew by clock group, and hold buffers on macro inputs |
@@ -141,9 +149,6 @@ The test command is `make test`, which CI runs.
 - No release has been declared, since the mutant bar is open and a release
   allows no open item. `signoff run --release` was not run on either
   configuration for the same reason.
-- `make views` built both revisions' views from closure4 and eco4, and their
-  clock insertion delays are in doc/integration.rst. The views were read back
-  in fresh sessions only on run full1.
 
 ## Known weaknesses
 
