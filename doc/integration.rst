@@ -274,7 +274,9 @@ error, or a view that disagrees with the others:
 `make views-check-fault` runs the same check on the base views with the slow
 model copied over the fast one, and must fail on the fast clock-to-output.
 
-On the views of closure4 and eco4 both revisions passed:
+On the views of closure4 and eco4 both revisions passed. The release run
+full5 gave databases identical to those two, and its views, built and read
+back again, gave the same lines:
 
 ================================== ========================== ==========================
 read-back                          base (closure4)            ECO (eco4)

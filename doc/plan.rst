@@ -728,6 +728,8 @@ does not measure:
 - a check of the placed design and the flow settings against the floorplan
   and scan targets (utilization, halos, pin edges, macro orientation, chains,
   routing layers).
+- a read-back of each revision's hand-off views in fresh sessions (pins,
+  timing arcs at both corners, netlists, parasitics and constraints).
 
 Each script is shown to fail once on a bad input. Sign-off runs the bench on
 RTL and netlists, timing in both modes at every corner, the power grid, static
@@ -737,8 +739,9 @@ flat. Flat timing with the chip's top belongs to integration.
 Status
 ~~~~~~
 
-The run table lists every layout run with its figures. The base revision's
-final database is run closure4, whose whole sign-off passes every check but
-the mutant bar (25 of 30 against 26). The ECO revision is run eco4 on that
-database. Every open item stands in the sign-off configuration's pending list
+The run table lists every layout run with its figures. Release 1.0 comes
+from run full5, `make signoff` on a clean checkout, whose databases equal
+those of runs closure4 (base) and eco4 (ECO). Both revisions' sign-offs pass
+every check but the mutant bar (25 of 30 against 26), so the release is not
+signed off. Every open item stands in the sign-off configuration's pending list
 with its figure.

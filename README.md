@@ -9,67 +9,78 @@ filter with a 48-entry branch trace table. It is hardened as one flat block,
 revisions: the base, and an ECO revision for the automotive-grade stepping
 with 60 ps of hold uncertainty and a 0.8 ns transition limit.
 
-![routed layout of run full4](runs/full4.png)
+![base revision's final layout, run full5](runs/full5.png)
 
-The picture is the routed layout of run full4 (2,352.48 by 1,470.42 um). Data
-ways sit on the north and south edges, tag ways and the BTB in the rows inside
-them, and the next-fetch logic in the central band.
+The picture is the base revision's final layout from run full5 (2,352.48 by
+1,470.42 um). Data ways sit on the north and south edges, tag ways and the
+BTB in the rows inside them, and the next-fetch logic in the central band.
 
 ## Status
 
-Neither revision is **signed off**, and no release has been declared. The RTL
-is frozen at commit 0123e50. Both revisions come from run full4, the frozen
-RTL taken to GDS by `make signoff` on a clean checkout of commit 85811c6. The
-base revision's final database is full4's after the closure stage
-(`make closure`, run closure4, commit fd5c458), which repaired the routed
-layout's last setup, slew and load misses on sign-off's parasitics and split
-the two clock nets that broke the clock slew limit. The ECO revision is run
-eco4 (commit 9865cf4), the ECO script on the closure database with 60 ps
-of hold uncertainty and a 0.8 ns transition limit.
+**Release 1.0** is the commit whose README first carries this section. It is
+**not signed off**: the mutant bar is open on both revisions, and
+`signoff run --release` ends SIGNOFF FAIL on that one item alone for each.
+The RTL is frozen at commit 0123e50.
+
+Every figure below comes from run full5 (runs/full5.rst), `make signoff
+NUM_CORES=8` on a clean checkout of commit 8d3e4a4 in an empty build
+folder. That one command took the frozen RTL through the base flow and the
+closure stage to the base revision's GDS, ran its whole sign-off and the
+project's checks, then built the ECO revision from the base's final
+database, with its own sign-off and checks, in 3 hours 24 minutes. Its
+databases are identical, by checksum, to those of the earlier runs full4
+(routed base), closure4 (base final) and eco4 (ECO final), so the figures of
+those runs' records hold for it. The closure stage repairs the routed
+layout's last setup, slew and load misses on sign-off's parasitics and
+splits the clock nets that break the clock slew limit. The ECO revision
+carries 60 ps of hold uncertainty and a 0.8 ns transition limit.
 
 Every timing, electrical, layout and verification check of sign-off passes on
 the base: setup and hold at all three corners in both modes, slew, load,
 clock slew, fanout, DRC with the kit's main rules, LVS, antennas, routing,
 equivalence with the frozen RTL, gate-level simulation, crossings, IR drop,
-power and the outline goal. Its whole sign-off with `--record` ends SIGNOFF
-OPEN with 28 checks passed and one item open, which stands in
-`signoff/pending`:
+power, the outline goal and the record. Its whole sign-off ends SIGNOFF OPEN
+with 28 checks passed, and with `--release` SIGNOFF FAIL with 29 passed
+(the lock among them). The one item open, in `signoff/pending`, is:
 
 - mutants: 25 of 30 caught against 26 needed, and 20 of 20 in control
   logic. The five survivors change no port behaviour that the specification
   fixes, and four attempts at a specified test have not caught one.
 
-The ECO revision passes every other check as well, and its frozen items (logic,
-clock tree, pins, pin order, outline) show no change against the closure
-database. Its whole sign-off with `--record` ends SIGNOFF OPEN with 29 checks
-passed and the same mutant item open.
+The ECO revision passes every other check as well, and its frozen items
+(logic, clock tree, pins, pin order, outline) show no change against the base
+revision's final database. Its whole sign-off ends SIGNOFF OPEN with 29
+checks passed, and with `--release` SIGNOFF FAIL with 30 passed and the same
+mutant item failed.
 
 The kit's extra DRC rules (`make signoff-extra-drc`), 862 rules with the
 main ones, gave 0 markers on the base's final GDS (closure4, 112 minutes on
 one core), on full4's routed GDS (110 minutes) and on the ECO revision's GDS
-(eco4, 34 minutes with `EXTRA_DRC_JOBS=4`).
+(eco4, 34 minutes with `EXTRA_DRC_JOBS=4`). They were not run again on
+full5's files, which equal those.
 
 On the base's final database the project's checks pass: scan shift through
 all eight chains, the reset X check, utilization with the hold-buffer share,
 the idle ratio and the slew window (8 nets between 0.8 and 1.2 ns), each also
 seen to fail on its bad input. On the ECO database utilization with the
-hold-buffer share and the idle ratio pass, and scan shift through all eight
-chains passes on the ECO netlist. The reset X check reads the RTL, which the
-ECO leaves unchanged, and the slew window is a base figure.
+hold-buffer share, the idle ratio and scan shift through all eight chains
+pass. The reset X check reads the RTL, which the ECO leaves unchanged, and
+the slew window is a base figure.
 
-`make views` built both revisions' views from closure4 and eco4, and
+`make views` built both revisions' views from full5's databases, and
 `make views-check` read them back in fresh sessions: LEF pins, Liberty arcs
 at both corners (fast clock-to-output at a median of 0.43 times the slow
 one), both netlists, and timing on the netlist with the views' SPEF and SDC,
-which gives the sign-off slacks of each run (doc/integration.rst).
+which gives the sign-off slacks of each revision (doc/integration.rst).
 
 ## Targets and results
 
-The base column comes from run closure4 and its whole sign-off (commit
-fd5c458, figures recorded at 59b24a6), and the ECO column from run eco4 and its
-whole sign-off (commit 9865cf4). Both start from run full4 (commit
-85811c6). Bench figures come from the frozen RTL (commit 0123e50) and hold on
-both revisions' netlists.
+Both columns come from run full5 (commit 8d3e4a4) and its two whole
+sign-offs. Its databases equal those of runs closure4 (base) and eco4 (ECO),
+whose records give the figures that sign-off does not print, such as the
+clock insertion and the ECO's touched cells. runs/signoff.csv holds the
+recorded figures, which both of full5's sign-offs matched. Bench figures come
+from the frozen RTL (commit 0123e50) and hold on both revisions' netlists.
 
 | target | specification | base | ECO revision |
 |---|---|---|---|
@@ -140,15 +151,7 @@ The test command is `make test`, which CI runs.
   reset), the ring side core-reset synchronizer's first stage without reset
   (which moves a latency that the specification leaves free), and
   `!f2_valid` ignored in `quiescent`. Each is described in `signoff/pending`.
-- `make signoff` ran from a clean checkout of 85811c6 through the base flow,
-  the closure stage, the base's whole sign-off and the project's checks, and
-  was stopped in its ECO step once its closure result had shown the two
-  misses that fd5c458 repairs. The closure and ECO of the commits after it
-  ran stage by stage on full4's routed database (runs/closure4.rst,
-  runs/eco4.rst), whose flow inputs those commits leave unchanged.
-- No release has been declared, since the mutant bar is open and a release
-  allows no open item. `signoff run --release` was not run on either
-  configuration for the same reason.
+- Release 1.0 is not signed off, for the mutant item above.
 
 ## Known weaknesses
 
