@@ -115,11 +115,16 @@ resets come straight from the pins.
   `axi_arvalid` and `axi_rready` low and ignores the execute inputs. After the
   release the core walks all 256 sets for 256 cycles, and a redirect presented
   during the walk is held until it ends. The AXI port shares `rst_n` with the
-  interconnect.
+  interconnect. The ring side's configuration word reaches the core at most
+  ten `ring_clk` cycles and four `clk` cycles after `rst_n` rises, inside the
+  walk, so fetch never runs on the defaults after a core reset alone.
 - `ring_rst_n` resets the ring node (`ring_clk`). While it is low
   `ring_out_valid` stays low and the configuration returns to its defaults.
-  The node counts frame bytes from the end of its reset, so `ring_rst_n` must
-  reset the ring master and every node together.
+  The core keeps fetching on its previous word and takes the defaults 2 to 4
+  `clk` periods after the fifth rising `ring_clk` edge after the release, which
+  at the nominal clocks is 217 to 283 ns after `ring_rst_n` rises. The node
+  counts frame bytes from the end of its reset, so `ring_rst_n` must reset the
+  ring master and every node together.
 - The ring side sees a core reset even when it is shorter than a `ring_clk`
   period.
 

@@ -441,9 +441,27 @@ presented during the walk is held and taken when it ends. The ring keeps
 running, and a counter read during the reset answers core in reset.
 
 A ring reset alone keeps `ring_out_valid` low and restores the configuration
-defaults. The core keeps fetching, and takes the default word when the ring node
-sends it after the release. The node takes its first byte at the third rising
-edge of `ring_clk` after `ring_rst_n` rises, and that byte is byte 0 of a frame.
+defaults. The core keeps fetching on its current word. The node takes its first
+byte at the third rising edge of `ring_clk` after `ring_rst_n` rises, and that
+byte is byte 0 of a frame. It sends the default word on the fifth rising edge,
+and the core takes it on the third rising edge of `clk` after that one, or on
+the fourth when the first synchronizer stage resolves late. So the defaults
+take effect 2 to 4 `clk` periods after the fifth `ring_clk` edge.
+
+A core reset alone ends with the word that the ring side holds. The node sends
+it on the second rising edge of `ring_clk` after it sees the core-reset flag
+cleared, or on the first when a write is waiting, which is at most ten
+`ring_clk` cycles after `rst_n` rises. The core takes it 2 to 4 `clk` periods
+after that edge, as above. The reset walk lasts longer, so the first packet
+after a core reset is already fetched with the word.
+
+A new word acts in the cycle after the edge that takes it. No packet that
+crosses decode on that edge or earlier shows the new predict enable bit, and
+packets that were queued before it keep their predictions. A counters enable
+bit that rises starts the count with the events of the second `clk` edge after
+the one that takes the word, because the counters' clock gate takes its enable
+from a register, or with those of the first edge while a counter clear is
+under way. One that falls stops the count from the first edge.
 
 A frame that is on the ring when its node is reset is lost. The ring master
 retries after a time-out. Because the node counts frame bytes from the end of

@@ -501,6 +501,54 @@ takes the default word when the ring node sends it after release. The
 snapshot registers take no reset, so a core reset cannot clear them under a
 ring read.
 
+Configuration word after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface document fixes when the word reaches the core after either
+reset. We derive the window from the synchronizer depths and the handshake.
+R1 to R5 are the rising `ring_clk` edges after `ring_rst_n` rises, and C1 is
+the first rising `clk` edge after the edge that raises the request.
+
+In a ring reset alone the core is running, so the core-reset flag is high and
+static, and every step on the ring side falls on a fixed edge:
+
+=========== ========================================================
+edge        ring node
+=========== ========================================================
+R1, R2      the reset synchronizer releases the node after R2
+R3          the node's flag synchronizer takes the flag into its first
+            stage; its second stage still reads the reset value, so the
+            node takes the core to be in reset and raises its acknowledge
+R4          the second stage reads the flag high, and the node sees the
+            core out of reset
+R5          the flag is seen cleared while acknowledged, and the word
+            that the ring reset left pending goes out with its request
+=========== ========================================================
+
+The request then crosses a two-flop synchronizer on `clk`. C1 takes it into
+the first stage, C2 shows it to the bridge, and C3 loads the word and raises the
+acknowledge. When the first stage resolves late, all of this moves one edge,
+to C4. C1 lies between 0 and 1 `clk` period after R5, so the word is taken 2 to
+4 periods after R5. At the nominal clocks that is 217 to 283 ns after
+`ring_rst_n` rises, since R5 lies 200 to 250 ns after it. Only the crossing
+into `clk` is uncertain. A flag synchronizer whose first stage kept its value
+through the ring reset would send on R4, six `clk` periods early.
+
+After a core reset alone the flag falls with `rst_n` and rises once the node
+has acknowledged it (at most eight `ring_clk` cycles after `rst_n` rises). The
+node sees it cleared two edges after it rises, the first edge after that marks
+the reset's end and sets the word pending, and the second sends it, or the
+first sends it already when a write was waiting. That is at most ten
+`ring_clk` cycles, or 500 ns, after `rst_n` rises, and the core takes the word
+2 to 4 `clk` periods later. The reset walk takes 256 cycles (2.1 us), so the
+word is always in force before the first fetch.
+
+A word acts in the cycle after the edge that takes it. The predict enable bit
+acts on the packet in F2 in that cycle, which crosses decode on a later edge. The counters' gate takes its enable from a register, so a rising
+counters enable bit counts the events of the second edge after the one that
+takes the word, while a falling one stops the counters at once through their
+own enable.
+
 Power and the idle ratio
 ------------------------
 
@@ -707,8 +755,10 @@ invalidate  R9, R10, A2      `ex_invalidate` with a burst open at each beat,
 resets      R6, R10, A2, A3  each reset alone in mid-traffic, after odd and
                              even numbers of writes and invalidates, during a
                              counter read, a core reset shorter than a
-                             `ring_clk` period, a redirect during the walk, and
-                             an access in the first cycle after each reset
+                             `ring_clk` period, a redirect during the walk, an
+                             access in the first cycle after each reset, and
+                             the default word's window after a ring reset
+                             alone at three phases of `ring_clk`
 wfi         R7               every ring command and `dec_ready` pulses during
                              WFI, then wake-up at a redirect
 alias       A1, A2           a BTB entry that aliases the inside of a 32-bit

@@ -32,9 +32,20 @@ module igloo_ifu_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // A run can stretch one low phase of ring_clk to move its edges against clk.
+  real  ring_stretch_ns = 0.0;
+  real  clk_rise_ns = 0.0;
+  real  clk_period_seen = 8.333;
+
   initial begin
     #3.1;
-    forever #25.0 ring_clk = ~ring_clk;
+    forever begin
+      #25.0 ring_clk = ~ring_clk;
+      if (!ring_clk && ring_stretch_ns > 0.0) begin
+        #(ring_stretch_ns);
+        ring_stretch_ns = 0.0;
+      end
+    end
   end
 
   // PORTS
@@ -265,6 +276,7 @@ module igloo_ifu_tb;
   int unsigned ready_stall_percent = 0;
   int unsigned ready_stall_max = 4;
   int unsigned execute_lag_max = 0;
+  int unsigned execute_lag_min = 0;
   int          fence_mode [$];             // per fence: 0 redirect together, else cycles until the redirect
   int          fence_count = 0;
   bit          pause = 0;                  // dec_ready held low
@@ -383,6 +395,13 @@ module igloo_ifu_tb;
   bit          drive_stop = 0;
   bit          stopped = 0;
   int          counter_pass = 0;
+
+  // transfers logged around a ring reset, for the configuration window
+  localparam int WINDOW_LOG_MAX = 1024;
+  bit          window_logging = 0;
+  int          window_log_count = 0;
+  int          window_log_cycle [WINDOW_LOG_MAX];
+  bit          window_log_taken [WINDOW_LOG_MAX];
 
   // branch counts by address, for run triggers
   logic [31:0] watch_pc [4];
@@ -621,6 +640,13 @@ module igloo_ifu_tb;
     transfers++;
     if (dec_pred_taken)
       predicted_taken_seen++;
+    if (window_logging) begin
+      if (window_log_count == WINDOW_LOG_MAX)
+        fail("transfer log of the configuration window is full");
+      window_log_cycle[window_log_count] = cycle;
+      window_log_taken[window_log_count] = dec_pred_taken;
+      window_log_count++;
+    end
   endfunction
 
   function automatic void measure_packet();
@@ -796,7 +822,8 @@ module igloo_ifu_tb;
         arrival.target = {dec_pred_target, 1'b0};
         arrival.gshare_index = dec_pred_gshare_index;
         arrival.ras_ptr = dec_pred_ras_ptr;
-        arrival.due = 32'(cycle + (execute_lag_max > 0 ? int'(next_random() % (execute_lag_max + 1)) : 0));
+        arrival.due = 32'(cycle + int'(execute_lag_min)
+                            + (execute_lag_max > 0 ? int'(next_random() % (execute_lag_max + 1)) : 0));
         arrival.cursor = 3'(dec_pc[2:1]);
         if (queue_count == QUEUE_MAX)
           fail("execute queue overflow");
@@ -826,6 +853,8 @@ module igloo_ifu_tb;
   // CLOCK EDGE
   always @(posedge clk) begin
     cycle++;
+    clk_period_seen = $realtime - clk_rise_ns;
+    clk_rise_ns = $realtime;
     drive_redirect = 0;
     drive_update = 0;
     drive_invalidate = 0;
@@ -1515,6 +1544,108 @@ module igloo_ifu_tb;
       fail("no predicted-taken packet with predict enable on");
   endtask
 
+  // Counts the logged transfers from a clock edge on, all and predicted taken.
+  function automatic void window_counts(int first, output int all, output int taken);
+    all = 0;
+    taken = 0;
+    for (int i = 0; i < window_log_count; i++)
+      if (window_log_cycle[i] >= first) begin
+        all++;
+        if (window_log_taken[i])
+          taken++;
+      end
+  endfunction
+
+  // A ring reset alone in mid-traffic, with predictions and counters turned
+  // off by the word 06. The node sends the default word on the fifth rising
+  // ring_clk edge after the release, and the core takes it on the third or
+  // fourth clk edge after that one. No packet up to the third edge may be
+  // predicted taken, and counters 0 and 7 must hold exactly the transfers
+  // from the second edge after the one that took the word. The stretch puts
+  // the sending edge at the given fraction of a clk period after a clk edge.
+  // Decode is held from the release to that edge and execute lags by eight
+  // cycles, so that a packet crosses decode in every cycle of the window and
+  // the counters single out the edge that took the word.
+  task automatic ring_reset_window(real phase);
+    real ring_rise_ns;
+    real offset_ns;
+    real stretch_ns;
+    int send_cycle;
+    int earliest;
+    int latest;
+    int all;
+    int taken;
+    logic [31:0] count_all;
+    logic [31:0] count_taken;
+
+    write_config(8'h06);
+    expect_config(8'h06);
+    cycles(100);
+    no_prediction = 1;
+    clear_counters();
+    ready_stall_percent = 0;
+    execute_lag_min = 8;
+    wait_halfwords(200);
+
+    u_ring.assert_reset(4);
+    ring_rise_ns = $realtime + 250.0;
+    offset_ns = ring_rise_ns - clk_rise_ns;
+    offset_ns = offset_ns - clk_period_seen * $floor(offset_ns / clk_period_seen);
+    stretch_ns = phase * clk_period_seen - offset_ns;
+    if (stretch_ns <= 0.0)
+      stretch_ns += clk_period_seen;
+    ring_stretch_ns = stretch_ns;
+    window_log_count = 0;
+    window_logging = 1;
+    between_edges();
+    pause = 1;
+    u_ring.release_reset();
+    repeat (5) @(posedge ring_clk);
+    send_cycle = cycle;
+    offset_ns = $realtime - clk_rise_ns;
+    if (offset_ns < 1.0 || offset_ns > clk_period_seen - 1.0)
+      fail($sformatf("the ring edge that sends the word is %0.2f ns after a clk edge", offset_ns));
+    between_edges();
+    pause = 0;
+
+    while (cycle < send_cycle + 3)
+      @(negedge clk);
+    no_prediction = 0;
+    cycles(60);
+    pause_fetch(20);
+    window_logging = 0;
+    execute_lag_min = 0;
+    if (program_done)
+      fail("the program ended inside a configuration window");
+    snapshot_counters();
+    read_counter(0, count_all);
+    read_counter(7, count_taken);
+    resume_fetch();
+
+    earliest = 100;
+    latest = -100;
+    for (int edge_index = -20; edge_index <= 40; edge_index++) begin
+      window_counts(send_cycle + edge_index + 2, all, taken);
+      if (count_all == 32'(all) && count_taken == 32'(taken)) begin
+        earliest = edge_index < earliest ? edge_index : earliest;
+        latest = edge_index > latest ? edge_index : latest;
+      end
+    end
+    window_counts(send_cycle, all, taken);
+    $display("resets: ring reset at phase %0.2f, sending edge %0.2f ns after a clk edge, counters %0d and %0d, word taken %0d to %0d edges after it",
+             phase, offset_ns, count_all, count_taken, earliest, latest);
+    if (earliest == -20)
+      $display("resets: no transfer before the sending edge tells the earlier edges apart");
+    if (taken == 0)
+      fail("no predicted-taken packet within 60 cycles of the configuration window");
+    if (earliest > latest)
+      fail($sformatf("counters 0 and 7 read %0d and %0d after a ring reset, which no clk edge gives", count_all, count_taken));
+    else if (earliest < 3 || latest > 4)
+      fail($sformatf("counters 0 and 7 after a ring reset give the word taken %0d to %0d clk edges after the sending edge, not 3 or 4",
+                     earliest, latest));
+    ready_stall_percent = 10;
+  endtask
+
   task automatic run_resets();
     logic [31:0] data;
     logic [31:0] snapshot_before;
@@ -1549,6 +1680,11 @@ module igloo_ifu_tb;
       expect_config(8'h0f);
       expect_predictions(1);
     end
+
+    // the default word after a ring reset alone, at three phases of ring_clk
+    ring_reset_window(0.2);
+    ring_reset_window(0.45);
+    ring_reset_window(0.7);
 
     // core reset after an odd and an even number of writes, the first of two cycles
     for (int writes = 1; writes <= 2; writes++) begin
