@@ -69,11 +69,14 @@ closure: $(CLOSURE_RESULTS)/6_final.gds
 # final database, then the ECO revision from that database with its own
 # sign-off and checks. Every step runs whatever the verdict of the others,
 # and any failure fails the target. The command's verdict is OPEN, with exit
-# status 0, when every miss stands in signoff/pending.
+# status 0, when every miss stands in signoff/pending. SIGNOFF_FLAGS=--release
+# applies the release bars to both revisions, which needs the lock beside the
+# checkout.
 SIGNOFF_OUT ?= build/signoff-full
+SIGNOFF_FLAGS ?=
 signoff: closure
 	status=0; \
-	signoff run signoff/igloo_ifu.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(NUM_CORES) || status=1; \
+	signoff run signoff/igloo_ifu.toml $(SIGNOFF_FLAGS) -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(NUM_CORES) || status=1; \
 	$(MAKE) --no-print-directory project-checks FINAL_ODB=$(CLOSURE_RESULTS)/6_final.odb \
 	  FINAL_SPEF=$(CLOSURE_RESULTS)/6_final.spef || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \

@@ -56,7 +56,7 @@ ECO_CHECKS_BUILD ?= $(BUILD)/checks-eco
 
 eco-signoff: $(ECO_RESULTS)/6_final.gds
 	status=0; \
-	signoff run signoff/igloo_ifu_eco.toml -D build=$(BUILD) --out $(ECO_SIGNOFF_OUT) -j $(NUM_CORES) || status=1; \
+	signoff run signoff/igloo_ifu_eco.toml $(SIGNOFF_FLAGS) -D build=$(BUILD) --out $(ECO_SIGNOFF_OUT) -j $(NUM_CORES) || status=1; \
 	$(MAKE) --no-print-directory utilization UTILIZATION_ODBS="eco $(ECO_RESULTS)/6_final.odb" \
 	  CHECKS_BUILD=$(ECO_CHECKS_BUILD) || status=1; \
 	$(MAKE) --no-print-directory idle-ratio IDLE_ODB=$(ECO_RESULTS)/6_final.odb \
