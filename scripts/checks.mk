@@ -22,6 +22,7 @@ model-tests:
 # light enough for CI.
 .PHONY: project-checks check-faults scan-shift reset-x utilization idle-ratio slew-window
 .PHONY: scan-shift-fault reset-x-fault utilization-fault idle-ratio-fault slew-window-fault
+.PHONY: gds-compare gds-compare-fault
 
 project-checks:
 	scripts/run_checks.sh scan-shift reset-x utilization idle-ratio slew-window check-faults
@@ -89,6 +90,22 @@ scan-shift-fault: $(CHECKS_BUILD)/cells.v
 	  $(OPENROAD_CHECK) -log $(CHECKS_BUILD)/scan-fault/netlist.log tests/cases/scan_broken_chain.tcl >/dev/null
 	scripts/expect_failure.sh "SCAN SHIFT FAIL" "chain 3: .* [1-9][0-9]* of [0-9]* bits wrong" \
 	  $(MAKE) --no-print-directory scan-shift SCAN_BUILD=$(CHECKS_BUILD)/scan-fault SCAN_NETLIST=$(CHECKS_BUILD)/scan-fault/broken_chain.v
+
+# LAYOUT COMPARISON
+# A rebuilt GDS against an earlier one, shape by shape, so that checks made on
+# the earlier file (the kit's extra DRC rules) hold for the new one. The
+# fault run compares the base revision's final GDS with the ECO's.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+GDS_A ?= $(CLOSURE_RESULTS)/6_final.gds
+GDS_B ?=
+
+gds-compare:
+	@test -n "$(GDS_B)" || { echo "GDS COMPARE FAIL: GDS_B names no file"; exit 1; }
+	$(KLAYOUT_PYTHON) scripts/gds_compare.py $(GDS_A) $(GDS_B)
+
+gds-compare-fault:
+	scripts/expect_failure.sh "GDS COMPARE FAIL" "layouts differ" \
+	  $(MAKE) --no-print-directory gds-compare GDS_A=$(CLOSURE_RESULTS)/6_final.gds GDS_B=$(ECO_RESULTS)/6_final.gds
 
 # RESET
 # Four-state simulation of the RTL from power-up, with idle inputs.
