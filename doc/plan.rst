@@ -549,6 +549,20 @@ counters enable bit counts the events of the second edge after the one that
 takes the word, while a falling one stops the counters at once through their
 own enable.
 
+The resets run checks the ring reset window from the ports at three phases of
+`ring_clk` against `clk`, with the sending edge 1.7, 3.8 and 5.8 ns after a
+`clk` edge. The word 06 turns predictions and counters off before each ring
+reset. No packet may cross decode predicted taken up to C3, and counters 0
+and 7 must equal the transfers from the second edge after C3 or C4. Decode is
+held from the release to R5 and execute lags by eight cycles, so that a packet
+crosses decode in every cycle around the window and the counters single out
+one edge. Simulation has no metastability, so it always gives C3, and the
+late case is allowed but never seen. The core reset window hides inside the
+walk, so the bench checks only its result: after a core reset with predict
+enable off in the ring's word, no packet is predicted taken. The reference
+model runs each program with one configuration word, so the window does not
+reach its counters.
+
 Power and the idle ratio
 ------------------------
 

@@ -32,18 +32,18 @@ module igloo_ifu_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // A run can stretch one low phase of ring_clk to move its edges against clk.
-  real  ring_stretch_ns = 0.0;
-  real  clk_rise_ns = 0.0;
-  real  clk_period_seen = 8.333;
+  // A run can stretch one low phase of ring_clk to move its edges against
+  // clk. The stretch is kept in ps, because the activity dumps of the bench
+  // must hold no real value that changes.
+  int   ring_stretch_ps = 0;
 
   initial begin
     #3.1;
     forever begin
       #25.0 ring_clk = ~ring_clk;
-      if (!ring_clk && ring_stretch_ns > 0.0) begin
-        #(ring_stretch_ns);
-        ring_stretch_ns = 0.0;
+      if (!ring_clk && ring_stretch_ps > 0) begin
+        #(ring_stretch_ps / 1000.0);
+        ring_stretch_ps = 0;
       end
     end
   end
@@ -853,8 +853,6 @@ module igloo_ifu_tb;
   // CLOCK EDGE
   always @(posedge clk) begin
     cycle++;
-    clk_period_seen = $realtime - clk_rise_ns;
-    clk_rise_ns = $realtime;
     drive_redirect = 0;
     drive_update = 0;
     drive_invalidate = 0;
@@ -1567,6 +1565,8 @@ module igloo_ifu_tb;
   // cycles, so that a packet crosses decode in every cycle of the window and
   // the counters single out the edge that took the word.
   task automatic ring_reset_window(real phase);
+    real clk_rise_ns;
+    real clk_period_ns;
     real ring_rise_ns;
     real offset_ns;
     real stretch_ns;
@@ -1587,14 +1587,23 @@ module igloo_ifu_tb;
     execute_lag_min = 8;
     wait_halfwords(200);
 
+    @(posedge clk);
+    clk_rise_ns = $realtime;
+    @(posedge clk);
+    clk_period_ns = $realtime - clk_rise_ns;
+
+    // The release comes at the next falling ring_clk edge, and the stretch
+    // applies to the low phase that follows it.
     u_ring.assert_reset(4);
     ring_rise_ns = $realtime + 250.0;
+    @(posedge clk);
+    clk_rise_ns = $realtime;
     offset_ns = ring_rise_ns - clk_rise_ns;
-    offset_ns = offset_ns - clk_period_seen * $floor(offset_ns / clk_period_seen);
-    stretch_ns = phase * clk_period_seen - offset_ns;
+    offset_ns = offset_ns - clk_period_ns * $floor(offset_ns / clk_period_ns);
+    stretch_ns = phase * clk_period_ns - offset_ns;
     if (stretch_ns <= 0.0)
-      stretch_ns += clk_period_seen;
-    ring_stretch_ns = stretch_ns;
+      stretch_ns += clk_period_ns;
+    ring_stretch_ps = int'(stretch_ns * 1000.0);
     window_log_count = 0;
     window_logging = 1;
     between_edges();
@@ -1603,7 +1612,8 @@ module igloo_ifu_tb;
     repeat (5) @(posedge ring_clk);
     send_cycle = cycle;
     offset_ns = $realtime - clk_rise_ns;
-    if (offset_ns < 1.0 || offset_ns > clk_period_seen - 1.0)
+    offset_ns = offset_ns - clk_period_ns * $floor(offset_ns / clk_period_ns);
+    if (offset_ns < 1.0 || offset_ns > clk_period_ns - 1.0)
       fail($sformatf("the ring edge that sends the word is %0.2f ns after a clk edge", offset_ns));
     between_edges();
     pause = 0;
