@@ -803,9 +803,10 @@ flat. Flat timing with the chip's top belongs to integration.
 Status
 ~~~~~~
 
-The run table lists every layout run with its figures. Release 1.0 comes
-from run full5, `make signoff` on a clean checkout, whose databases equal
-those of runs closure4 (base) and eco4 (ECO). Both revisions' sign-offs pass
-every check but the mutant bar (25 of 30 against 26), so the release is not
-signed off. Every open item stands in the sign-off configuration's pending list
-with its figure.
+The run table lists every layout run with its figures. Release 1.1 comes
+from run full6, `make signoff` with the release bars on a clean checkout,
+whose databases equal those of full5, closure4 (base) and eco4 (ECO). Both
+revisions' release sign-offs pass every check, the mutant bar included (26 of
+30), so the release is signed off. The run took two invocations, the second
+after a bench fix, so a single clean run with the fixed bench is still to
+come.

@@ -271,6 +271,16 @@ stage of that run.
      - 0
      - 910,598 (base), 912,877 (ECO)
      - 54%
+   * - full6
+     - 2959f73 and 7f901b5, clean checkout, release bars
+     - base, closure and ECO databases and GDS, both release sign-offs
+     - +0.095 (base), +0.043 (ECO)
+     - 0.00
+     - +0.079 (base), +0.056 (ECO)
+     - 0
+     - 0
+     - 910,598 (base), 912,877 (ECO)
+     - 54%
 
 The real1 and real3 figures are the placement reports of those runs, and the
 real1 WNS is before setup repair. The full1 clock tree row is the flow's
@@ -287,8 +297,8 @@ give its verdicts). Hold for eco3 includes the revision's 60 ps. The full4 rows
 to global route are the flow's stage hooks, its routed row the closure
 script's reading before any repair, and the closure, closure4 and eco4 rows
 the script's figures after routing, which sign-off matched on closure and
-closure4. The full5 row is sign-off's, on databases identical to closure4's
-and eco4's.
+closure4. The full5 and full6 rows are sign-off's, on databases identical to
+closure4's and eco4's.
 
 Records
 -------
@@ -308,3 +318,4 @@ Records
    closure4
    eco4
    full5
+   full6

@@ -9,55 +9,60 @@ filter with a 48-entry branch trace table. It is hardened as one flat block,
 revisions: the base, and an ECO revision for the automotive-grade stepping
 with 60 ps of hold uncertainty and a 0.8 ns transition limit.
 
-![base revision's final layout, run full5](runs/full5.png)
+![base revision's final layout, runs full5 and full6](runs/full5.png)
 
-The picture is the base revision's final layout from run full5 (2,352.48 by
-1,470.42 um). Data ways sit on the north and south edges, tag ways and the
-BTB in the rows inside them, and the next-fetch logic in the central band.
+The picture is the base revision's final layout from run full5, whose
+database run full6 rebuilt bit for bit (2,352.48 by 1,470.42 um). Data ways
+sit on the north and south edges, tag ways and the BTB in the rows inside
+them, and the next-fetch logic in the central band.
 
 ## Status
 
-**Release 1.0** is the commit whose README first carries this section. It is
-**not signed off**: the mutant bar is open on both revisions, and
-`signoff run --release` ends SIGNOFF FAIL on that one item alone for each.
-The RTL is frozen at commit 0123e50.
+**Release 1.1** is the commit whose README first carries this section with
+that number. It is **signed off** on both revisions: `signoff run --release`
+ends SIGNOFF PASS for the base (30 checks passed) and for the ECO revision
+(31 passed), and every project check passes on both. The RTL is frozen at
+commit 0123e50, and the flow's inputs are those of release 1.0 (commit
+ed3f53f), which had the same layout and was not signed off, for the mutant
+bar alone.
 
-Every figure below comes from run full5 (runs/full5.rst), `make signoff
-NUM_CORES=8` on a clean checkout of commit 8d3e4a4 in an empty build
-folder. That one command took the frozen RTL through the base flow and the
-closure stage to the base revision's GDS, ran its whole sign-off and the
-project's checks, then built the ECO revision from the base's final
-database, with its own sign-off and checks, in 3 hours 24 minutes. Its
-databases are identical, by checksum, to those of the earlier runs full4
-(routed base), closure4 (base final) and eco4 (ECO final), so the figures of
-those runs' records hold for it. The closure stage repairs the routed
-layout's last setup, slew and load misses on sign-off's parasitics and
-splits the clock nets that break the clock slew limit. The ECO revision
-carries 60 ps of hold uncertainty and a 0.8 ns transition limit.
+The figures come from run full6 (runs/full6.rst). It began as `make signoff
+NUM_CORES=8 SIGNOFF_FLAGS=--release` on a clean checkout of commit 2959f73,
+beside the lock, in an empty build folder. That one command built every
+database in 3 hours 12 minutes, identical by MD5 to those of full5 (routed
+base `ee74c1bf32b44d7ad2e03897482ace12`, closure
+`0ac3690ce16986511012f656fc3868ee`, ECO
+`82e3bfb89a97c259d5bf6aeefb878081`), and both release sign-offs in it ended
+SIGNOFF PASS. Its idle-ratio check failed on both revisions, with its fault
+run, because the new bench traced real values that change every cycle and
+the power tool's VCD reader stopped on them. After the bench fix (commit
+7f901b5) a second `make signoff` in the same checkout rebuilt nothing and ran
+both revisions' release sign-offs and every project check again, and
+everything passed. A single command from a clean checkout of 7f901b5 or
+later has not been run.
 
 Every timing, electrical, layout and verification check of sign-off passes on
 the base: setup and hold at all three corners in both modes, slew, load,
 clock slew, fanout, DRC with the kit's main rules, LVS, antennas, routing,
 equivalence with the frozen RTL, gate-level simulation, crossings, IR drop,
-power, the outline goal and the record. Its whole sign-off ends SIGNOFF OPEN
-with 28 checks passed, and with `--release` SIGNOFF FAIL with 29 passed
-(the lock among them). The one item open, in `signoff/pending`, is:
+power, the outline goal, the lock, the record and the mutant bar (26 of 30,
+20 of 20 in control logic). The ECO revision passes the same checks, and its
+frozen items (logic, clock tree, pins, pin order, outline) show no change
+against the base revision's final database. No item is left pending.
 
-- mutants: 25 of 30 caught against 26 needed, and 20 of 20 in control
-  logic. The five survivors change no port behaviour that the specification
-  fixes, and four attempts at a specified test have not caught one.
-
-The ECO revision passes every other check as well, and its frozen items
-(logic, clock tree, pins, pin order, outline) show no change against the base
-revision's final database. Its whole sign-off ends SIGNOFF OPEN with 29
-checks passed, and with `--release` SIGNOFF FAIL with 30 passed and the same
-mutant item failed.
+The mutant bar is met because the resets run now checks when the default
+configuration word takes effect after a ring reset alone, a window that the
+interface document now gives (the fifth `ring_clk` edge after the release,
+then the third or fourth `clk` edge), at three phases of `ring_clk` against
+`clk`. That catches the ring side's core-reset synchronizer without a reset on
+its first stage, which sends the word one `ring_clk` period early.
 
 The kit's extra DRC rules (`make signoff-extra-drc`), 862 rules with the
 main ones, gave 0 markers on the base's final GDS (closure4, 112 minutes on
 one core), on full4's routed GDS (110 minutes) and on the ECO revision's GDS
-(eco4, 34 minutes with `EXTRA_DRC_JOBS=4`). They were not run again on
-full5's files, which equal those.
+(eco4, 34 minutes with `EXTRA_DRC_JOBS=4`). `make gds-compare` found the base
+and ECO GDS of full5 and full6 equal to closure4's and eco4's shape by shape,
+so those results hold for them.
 
 On the base's final database the project's checks pass: scan shift through
 all eight chains, the reset X check, utilization with the hold-buffer share,
@@ -71,16 +76,18 @@ the slew window is a base figure.
 `make views-check` read them back in fresh sessions: LEF pins, Liberty arcs
 at both corners (fast clock-to-output at a median of 0.43 times the slow
 one), both netlists, and timing on the netlist with the views' SPEF and SDC,
-which gives the sign-off slacks of each revision (doc/integration.rst).
+which gives the sign-off slacks of each revision (doc/integration.rst). The
+views were not built again from full6, whose databases equal full5's.
 
 ## Targets and results
 
-Both columns come from run full5 (commit 8d3e4a4) and its two whole
-sign-offs. Its databases equal those of runs closure4 (base) and eco4 (ECO),
-whose records give the figures that sign-off does not print, such as the
-clock insertion and the ECO's touched cells. runs/signoff.csv holds the
-recorded figures, which both of full5's sign-offs matched. Bench figures come
-from the frozen RTL (commit 0123e50) and hold on both revisions' netlists.
+Both columns come from run full6 (commits 2959f73 and 7f901b5) and its
+release sign-offs. Its databases equal those of runs full5, closure4 (base)
+and eco4 (ECO), whose records give the figures that sign-off does not print,
+such as the clock insertion and the ECO's touched cells. runs/signoff.csv
+holds the recorded figures, which both of full6's sign-offs matched. Bench
+figures come from the frozen RTL (commit 0123e50) and hold on both
+revisions' netlists.
 
 | target | specification | base | ECO revision |
 |---|---|---|---|
@@ -102,7 +109,7 @@ from the frozen RTL (commit 0123e50) and hold on both revisions' netlists.
 | idle power | at most 15% of full load | 3.77% (1.94 mW in WFI against 51.6 mW on sequential hits, typical corner, extracted parasitics) | 3.76% (1.94 mW against 51.7 mW) |
 | hold buffers | under 8% of cell area | 3,060, 5.49% | 3,061, 5.47% |
 | scan | full scan, one chain group per clock | 8 chains shift on the final netlist (7 on `clk`, 1 on `ring_clk`) | 8 chains shift on the ECO netlist |
-| mutants | 26 of 30 (85%), 14 of 20 in control | 25 of 30, 20 of 20 in control (open) | 25 of 30 (open) |
+| mutants | 26 of 30 (85%), 14 of 20 in control | 26 of 30, 20 of 20 in control | 26 of 30, 20 of 20 in control |
 | coverage | 90% of lines and branches | 99.6% of lines, 99.2% of branches | the same |
 
 ## Using the repository
@@ -121,10 +128,11 @@ The test command is `make test`, which CI runs.
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow by stage, in `build/igloo_ifu`, with a database after each stage |
 | `make closure` | the routed base's last misses repaired on sign-off's parasitics by the ECO script with the base's constraints, and clock nets over the slew limit split by a repeater; the base revision's final database and GDS |
 | `make eco`, `make eco-gds` | the ECO revision from the base's final (closure) database |
-| `make signoff` | both revisions to GDS, each with its whole sign-off and the project's checks |
+| `make signoff` | both revisions to GDS, each with its whole sign-off and the project's checks; `SIGNOFF_FLAGS=--release` applies the release bars, which needs the lock beside the checkout |
 | `make views` | for each revision: GDS, abstract LEF, Liberty at slow and fast, netlists with and without supply pins, SPEF at slow and fast, SDC per mode, in `build/igloo_ifu/views` |
 | `make views-check` | each revision's views read back in fresh sessions: LEF pins against the netlist, both Liberty views' arcs with the fast clock-to-output below the slow one, both netlists linked, and the netlist with each SPEF and SDC; `make views-check-fault` must fail on a fast view that holds the slow delays |
 | `make signoff-extra-drc` | the kit's extra DRC rules on a revision's GDS (`EXTRA_DRC_VARIANT=closure` or `eco`) |
+| `make gds-compare GDS_B=FILE` | a GDS against the base's final one (or `GDS_A`), shape by shape; `make gds-compare-fault` must fail on the base against the ECO |
 | `make project-checks` | scan shift through every chain, the reset check, utilization and hold-buffer share, the idle ratio and the slew window, each also on a bad input |
 | `make clock-report` | insertion delay and skew by clock group, and hold buffers on macro inputs |
 | `python3 model/ifu_model.py tests/cases/NAME` | the reference model on one of the bench's programs |
@@ -139,19 +147,19 @@ The test command is `make test`, which CI runs.
 | model/ | the Python reference model and its tests |
 | doc/ | the specification (plan.rst, interface.rst), integration notes and the design review |
 | flow/ | synthesis, constraints by mode, floorplan, power grid, scan, clock, ECO and view scripts |
-| signoff/ | the sign-off configurations, the locked limits and the open items |
+| signoff/ | the sign-off configurations and the locked limits |
 | scripts/ | the project's own checks |
 | runs/ | the table of runs, a record of each run that decided something, and runs/signoff.csv |
 
 ## Open items
 
-- Mutants: 25 of 30 against 26, on both revisions. The survivors are an
-  inverted test enable of the fetch clock gate (power only), lost resets of
-  `wfi_level` and of the BTT valid bits (overridden or cleared inside every
-  reset), the ring side core-reset synchronizer's first stage without reset
-  (which moves a latency that the specification leaves free), and
-  `!f2_valid` ignored in `quiescent`. Each is described in `signoff/pending`.
-- Release 1.0 is not signed off, for the mutant item above.
+- No single `make signoff` from a clean checkout has run with the fixed
+  bench (7f901b5 or later). Run full6 took two invocations in one checkout,
+  the second after the bench fix, and the first one's idle-ratio checks
+  failed on the bench's trace, not on the design.
+- The mutant bar is met with no margin: 26 of 30 against 26. Which mutants
+  are drawn depends on the equivalence proofs, which decide mutant 10 in
+  some runs and not in others, and every draw so far leaves four survivors.
 
 ## Known weaknesses
 
@@ -181,5 +189,20 @@ The test command is `make test`, which CI runs.
   stopped the resizer's global-route estimates. In eco4 setup at slow read
   +0.032 ns before routing and +0.043 ns after, so the estimate was
   pessimistic there; it is not calibrated further.
-- Five mutants survive the bench. Each changes no port behaviour that the
-  specification fixes (`signoff/pending` gives each one).
+- Four mutants survive the bench, and each changes no port behaviour that
+  the specification fixes: an inverted test enable of the fetch clock gate
+  (11), which keeps the fetch clock running in WFI and costs only power; lost
+  resets of `wfi_level` (15), which the invalidate request that every core
+  reset leaves overrides, and of the BTT valid bits (30), which the first
+  clock edge inside reset clears while the gate is forced on; and
+  `!f2_valid` ignored in `quiescent` (34), since a valid F2 in WFI always
+  has F1 or the held address valid as well. Mutant 10 (the BTB's slot index
+  without reset) is proved equivalent in some runs and survives in others
+  when the proof does not finish, and then 34 is not drawn.
+- The configuration window after a ring reset is resolved to one edge only
+  because the bench holds decode until the sending edge and lags execute by
+  eight cycles, so that a packet crosses decode in every cycle around it.
+  Simulation has no metastability, so the window's late edge is allowed but
+  never seen. The window after a core reset lies inside the reset walk and
+  is checked only by its result (no packet after the reset runs on the
+  defaults), and a falling counters enable bit is not checked to the cycle.
