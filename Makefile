@@ -5,16 +5,37 @@ BUILD ?= build/igloo_ifu
 IFU_BUILD = $(BUILD)
 include flow/config.mk
 
+# The configuration's sign-off file and the settings that differ by outline
+ifeq ($(IFU_FLOORPLAN),square)
+LEVEL_TOML = signoff/igloo_ifu_square.toml
+EARLY_OUT ?= build/signoff-early-square
+PICTURE_PNG ?= runs/square_placed.png
+UTILIZATION_ASPECT = 1.0
+else
+LEVEL_TOML = signoff/igloo_ifu.toml
+endif
+
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RESULTS = $(BUILD)/results/ihp-sg13g2/igloo_ifu/base
 NETLIST = $(BUILD)/synth/igloo_ifu.v
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk
 
-.PHONY: synth floorplan place cts route final gds closure signoff signoff-extra-drc clock-report check-floorplan check-floorplan-fault signoff-early ci-flow picture clean-flow
+.PHONY: synth floorplan place cts route final gds closure signoff signoff-base signoff-level signoff-extra-drc clock-report check-floorplan check-floorplan-fault signoff-early ci-flow picture clean-flow
 
 # SYNTHESIS
+# The square derivative lays out the base's netlist, copied from the base's
+# build folder (BASE_BUILD) and synthesized there when missing.
 synth: $(NETLIST)
 
+BASE_BUILD ?= build/igloo_ifu
+ifeq ($(IFU_FLOORPLAN),square)
+$(NETLIST): $(BASE_BUILD)/synth/igloo_ifu.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(BASE_BUILD)/synth/igloo_ifu.v: $(RTL_FILES) flow/synth.tcl design.json
+	$(MAKE) --no-print-directory IFU_FLOORPLAN=base BUILD=$(BASE_BUILD) synth
+else
 $(NETLIST): $(RTL_FILES) flow/synth.tcl design.json
 	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
 	mkdir -p $(BUILD)/synth
@@ -29,6 +50,7 @@ $(NETLIST): $(RTL_FILES) flow/synth.tcl design.json
 	TMPDIR=/tmp \
 	yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
 	@grep -A3 "Chip area" $(BUILD)/synth/stat.txt
+endif
 
 # IMPLEMENTATION
 # ORFS keeps a database after each stage and restarts from the one that changed.
@@ -65,21 +87,52 @@ CLOSURE_LOGS = $(BUILD)/logs/ihp-sg13g2/igloo_ifu/closure
 closure: $(CLOSURE_RESULTS)/6_final.gds
 
 # SIGN-OFF
-# The base revision to GDS through its closure stage and its sign-off, the project's checks on its
-# final database, then the ECO revision from that database with its own
-# sign-off and checks. Every step runs whatever the verdict of the others,
-# and any failure fails the target. The command's verdict is OPEN, with exit
-# status 0, when every miss stands in signoff/pending. SIGNOFF_FLAGS=--release
-# applies the release bars to both revisions, which needs the lock beside the
-# checkout.
+# Two chains side by side, each from the one synthesized netlist: the base
+# revision to GDS through its closure stage, its sign-off and the project's
+# checks on its final database, then the ECO revision from that database with
+# its own sign-off and checks; and the square derivative through its own
+# closure stage, sign-off and checks (SQUARE_CORES threads). Every step runs
+# whatever the verdict of the others, and any failure fails the target. The
+# command's verdict is OPEN, with exit status 0, when every miss stands in
+# signoff/pending. SIGNOFF_FLAGS=--release applies the release bars to all
+# three configurations, which needs the lock beside the checkout.
 SIGNOFF_OUT ?= build/signoff-full
 SIGNOFF_FLAGS ?=
-signoff: closure
+signoff: synth
+	status=0; \
+	$(SQUARE) signoff-level & square=$$!; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	wait $$square || status=1; \
+	exit $$status
+
+signoff-base: closure
 	status=0; \
 	signoff run signoff/igloo_ifu.toml $(SIGNOFF_FLAGS) -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(NUM_CORES) || status=1; \
 	$(MAKE) --no-print-directory project-checks FINAL_ODB=$(CLOSURE_RESULTS)/6_final.odb \
 	  FINAL_SPEF=$(CLOSURE_RESULTS)/6_final.spef || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	exit $$status
+
+# SQUARE DERIVATIVE
+# The same flow scripts with IFU_FLOORPLAN=square, in a build folder of its
+# own: make square-TARGET runs TARGET for the derivative (square-place,
+# square-closure, square-check-floorplan, square-views and so on).
+# signoff-level is the derivative's part of make signoff.
+SQUARE_BUILD ?= build/igloo_ifu_square
+SQUARE_CORES ?= 7
+SQUARE_SIGNOFF_OUT ?= build/signoff-square
+SQUARE = $(MAKE) --no-print-directory IFU_FLOORPLAN=square BUILD=$(SQUARE_BUILD) BASE_BUILD=$(BUILD) \
+  NUM_CORES=$(SQUARE_CORES) CHECKS_BUILD=$(SQUARE_BUILD)/checks CHECK_LOG_DIR=$(SQUARE_BUILD)/check-logs
+
+square-%:
+	$(SQUARE) $*
+
+signoff-level: closure
+	@test "$(IFU_FLOORPLAN)" = square || { echo "signoff-level is the square derivative's: make square-signoff-level"; exit 1; }
+	status=0; \
+	signoff run signoff/igloo_ifu_square.toml $(SIGNOFF_FLAGS) -D build=$(BUILD) --out $(SQUARE_SIGNOFF_OUT) -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory project-checks FINAL_ODB=$(CLOSURE_RESULTS)/6_final.odb \
+	  FINAL_SPEF=$(CLOSURE_RESULTS)/6_final.spef || status=1; \
 	exit $$status
 
 # The kit's extra DRC rules, which the sign-off leaves out at this size, on
@@ -125,13 +178,14 @@ check-floorplan-fault:
 
 EARLY_OUT ?= build/signoff-early
 signoff-early:
-	signoff run signoff/igloo_ifu.toml --early $(RESULTS)/3_place.odb --out $(EARLY_OUT)
+	signoff run $(LEVEL_TOML) --early $(RESULTS)/3_place.odb --out $(EARLY_OUT)
 
 ci-flow: place check-floorplan check-floorplan-fault signoff-early
 
 # The placed layout for runs/, generated from the last placement.
+PICTURE_PNG ?= runs/placed.png
 picture:
-	PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE_PNG=runs/placed.png QT_QPA_PLATFORM=offscreen \
+	PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE_PNG=$(PICTURE_PNG) QT_QPA_PLATFORM=offscreen \
 	openroad -exit -no_init scripts/layout_picture.tcl
 
 clean-flow:

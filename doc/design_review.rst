@@ -3,7 +3,8 @@ Igloo-IFU design review
 
 Each row is a fault that a concrete case showed in the plan before design work
 began. The plan and the interface document now carry every fix. Rows A1 to A3
-came from a second reading of the plan.
+came from a second reading of the plan, and rows S1 to S8 from a reading of
+the square derivative's floorplan section before its first placement.
 
 .. list-table::
    :header-rows: 1
@@ -162,6 +163,67 @@ came from a second reading of the plan.
      - A core-reset flag is set asynchronously by `rst_n` and cleared only
        after the ring side acknowledges it.
      - bench run resets
+   * - S1
+     - Square derivative. The loop budget's 2 ns of margin is not there once
+       routed register and buffer delays count: in the routed base the worst
+       macro input (a tag way's `A_ADDR` behind the redirect register) had
+       0.11 ns of slack, so any wire that the square adds falls on that.
+     - serious
+     - The plan states the margin from the routed base and asks for placed
+       setup slack at least as good as the base's before the tree.
+     - run square1 (placement slack), sign-off of `igloo_ifu_square`
+   * - S2
+     - Square derivative. With the BTB centred in the central band, the
+       centroid of the nine `A_MEN` pins (1,272, 922) lay inside the BTB, so
+       the F0 mux could not stand there. The best legal point put the
+       farthest pin at 1,157 um, 77 um more than the base.
+     - moderate
+     - The BTB stands at the foot of the band, facing north. The centroid
+       (1,272, 907) is in open rows, and the farthest pin is 1,088 um away.
+     - floorplan check (macro orientation), run square1
+   * - S3
+     - Square derivative. The tag capture flops stand 805 to 1,214 um from
+       the centroid, not about 600, and the northern `A_DOUT` wires pass an
+       80 um gap that is all halo, about 270 um without a buffer.
+     - moderate
+     - The plan gives the measured distances and the unbuffered gap, and
+       spends the tag ways' 2.2 ns of read-path spare on them.
+     - sign-off timing of `igloo_ifu_square`
+   * - S4
+     - Square derivative. The plan did not say which figure is held to 53%.
+       The routed base's cells would fill 54.1% of the square core.
+     - moderate
+     - The figure held is the floorplan estimate, as for the base, and the
+       plan gives the routed figure beside it.
+     - utilization check on `igloo_ifu_square`
+   * - S5
+     - Square derivative. The locked limits' comment gives margins of 18.9 to
+       29.3 um, which are the base die's. A square die within the area goal
+       allows at most about 24 um a side.
+     - minor
+     - None in the limits, which are locked. The derivative's margins (22.68
+       and 23.52 um) lie within both.
+     - floorplan log of run square1
+   * - S6
+     - The base floorplan gave the address centroid as (708, 712) and the
+       farthest pin as 1,065 um, planning figures that the floorplan
+       database does not show (757, 766 and 1,080 um).
+     - minor
+     - The plan gives the measured figures.
+     - none (documentation)
+   * - S7
+     - Square derivative. The plan gave no clock trunk length.
+     - minor
+     - The plan gives the trunk from the `clk` pin to the sink centroid.
+     - clock tree of run square1
+   * - S8
+     - Square derivative. The plan did not say that the derivative's locked
+       limits replace the requirements' 1.6:1 outline and edges, nor hold the
+       0.5% squareness.
+     - minor
+     - The plan says so, and the floorplan check holds the core to 1:1 within
+       0.5% and the die to within a site.
+     - floorplan check on `igloo_ifu_square`
 
 Two risks came without a failing case. The ECO's 0.8 ns transition limit
 touches every base net between 0.8 and 1.2 ns, so that share is counted at the

@@ -258,6 +258,18 @@ adds its hit to the BTT. Any redirect, a BTB write to an address in the body, a
 taken branch out of the body, a fall-through past the loop end or a full BTT
 ends filtering.
 
+A trained packet still reads the BTB when it is fetched as one of these:
+
+- the target of a predicted return,
+- the target of any other taken prediction whose entry came from the BTB or the
+  write queue rather than from the BTT,
+- a stale-pointer replay of a fetch whose entry came from the BTB or the write
+  queue,
+- a refill replay.
+
+The trained bit is looked up when the fetch before the packet issues, or, for
+the target of a BTT prediction, when the packet with the branch is in F1.
+
 Predictions with the filter on equal those with it off, so the packet stream at
 decode is the same either way.
 

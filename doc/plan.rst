@@ -304,6 +304,9 @@ and a 1.6:1 rectangle of that area snapped to the site and row grid is
 growth allowance of 32% comes from the first clock-tree run, in which 20%
 left the cells at 55% utilization after the tree.
 
+The netlist of the frozen RTL gives 568,836 um2 of cells and 886,191 um2
+after scan and growth, which fill 53.4% of the fixed outline with the macros.
+
 This outline is fixed at RTL freeze. The flow still reports the derived
 outline next to the fixed one, and the utilization check fails when the fixed
 outline no longer holds the derived cell area at 53% within half a point.
@@ -334,9 +337,9 @@ The channels between each data row and its tag row hold that data row's
 capture flops, right at the `A_DOUT` pins. The central band holds the
 next-fetch logic, the tag and BTB capture registers, gshare and the BTT. The
 address and enable pins sit at the middle of each macro's bottom edge, so the
-centroid of the nine `A_MEN` pins lies at about x 708, y 712, and the farthest
-(D3) is about 1,065 um away in Manhattan distance. The F0 mux is placed at that
-centroid.
+centroid of the nine `A_MEN` pins lies at x 757, y 766 in die coordinates,
+and the farthest (D3) is 1,080 um away in Manhattan distance, as measured on
+the floorplan database. The F0 mux is placed at that centroid.
 
 The north data row ends at x = 1,649 um, and with its halo at 1,689 um. The
 east strip, about 510 um wide, holds the way mux, the packet queue, the execute
@@ -724,6 +727,130 @@ file cannot change `max_slew_ns`, so it includes its own limits file, which
 repeats the base limits with hold uncertainty [0.06, 0.25], `max_slew_ns` at
 0.8 and a goal of at most 3% on the touched share, and it carries a `[frozen]`
 table.
+
+Square derivative
+-----------------
+
+The derivative `igloo_ifu_square` lays out the base revision's netlist for
+chips that give the block a square slot. Its memory port leaves north, decode
+and execute west, the ring east and test south. Clocks, modes, ports and
+limits are the base's, with a die of 3,420,000 to 3,470,000 um2 in place of
+the 1.6:1 outline, and its own sign-off configuration holds them. The die is
+square within 0.5%, and the core keeps 53% utilization within half a point.
+The derivative shares the base's flow scripts and differs only in its
+configuration (`IFU_FLOORPLAN=square`). It has no ECO revision.
+
+Outline
+~~~~~~~
+
+The core keeps the base's area. A square of 3,286,316 um2 is 1,812.8 um on a
+side, which snaps to 3,777 sites by 480 rows, 1,812.96 by 1,814.40 um
+(3,289,435 um2). The figure held to 53% is the floorplan estimate, as for the
+base. For the frozen netlist it is 886,191 um2 of cells after scan and repair
+and 869,214 um2 of macros, which fill 53.4% of this core and 53.4% of the
+base's. The routed base measured 54.2% (run full6), and the same cells would
+fill 54.1% here. Six rows north and south and 49 sites east and west give a
+die of 1,860.00 by 1,859.76 um, 3,459,154 um2 and 1.0001:1. A larger die
+would leave the area goal, which allows about 24 um a side around this core.
+
+Macro field
+~~~~~~~~~~~
+
+The base's two data ways per row need 1,649 um, which would leave the logic a
+strip of 120 um. The field is therefore one data way and one tag way wide
+(784.48 + 80 + 416.64 = 1,281.12 um), against the east edge, and five rows
+tall. Each outer row holds a data way and the tag way of the same index, with
+the tag way at the core's east edge and its pin edge level with the data
+way's. The two northern rows face each other across one capture channel, and
+the two southern rows across another.
+
+======= ======== ====== ===================== ==================
+row     macros   orient macro y (um)          pin edge y (um)
+======= ======== ====== ===================== ==================
+N1      D0, T0   R0     1,644.30              1,644.30
+N2      D1, T1   MX     1,330.56 and 1,402.38 1,521.90 and 1,521.16
+foot    B        MX     608.58                727.36
+S2      D2, T2   R0     336.42                336.42
+S1      D3, T3   MX     22.68 and 94.50       214.02 and 213.28
+======= ======== ====== ===================== ==================
+
+The data ways stand at x = 555.30 um and the tag ways at x = 1,419.78 um (die
+coordinates, after `place_macro` has moved each macro 0.42 um east to put its
+pins on the tracks). Each channel is 122.4 um between pin edges, so 42.4 um of rows
+lie between the halos, as in the base. A channel holds the capture flops of
+two data ways (128) and of two tag ways (48). The central band is 802.8 um
+tall between the inner data rows. The BTB stands at its foot, centred on the
+field and facing north, so that the band above it is 523 um of open rows.
+Centred in the band, the BTB would have covered the centroid of the address
+pins, where the F0 mux belongs.
+
+The strip west of the field is 491.8 um wide between the core edge and the
+data ways' halo, and runs the full height. It holds the way mux, the packet
+queue and the decode and execute port registers, with the refill unit in its
+north part under the AXI pins. The central band holds the next-fetch logic,
+gshare, the BTT and the BTB's capture registers, and the ring node sits at its
+east end by the ring pins.
+
+The tag ways are 72.56 um shorter than the data ways beside them. Those on the
+core's north and south edges leave strips of rows between their halos and the
+edge that the data way's halo closes off, so both strips carry placement
+blockages.
+
+Next-fetch loop and read paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The F0 mux belongs at the centroid of the nine `A_MEN` pins. The figures below
+are Manhattan distances from the floorplans and are estimates until placed
+timing replaces them.
+
+=================================== ============= =============
+figure                              base          square
+=================================== ============= =============
+centroid of the `A_MEN` pins (um)   757, 766      1,272, 907
+farthest pin from it (um)           1,080 (D3)    1,088 (T0)
+sum of the nine distances (um)      6,997         8,215
+=================================== ============= =============
+
+The centroid lies in open rows 140 um above the BTB's halo. The narrower,
+taller field moves the farthest pin by 8 um, and the distribution tree carries
+about 17% more wire, which loads the F0 mux more on the longest branch. The
+margin is small: in the routed base (run full6) the worst macro input, a
+tag way's `A_ADDR` behind the redirect register, had 0.11 ns of setup slack,
+and the block's worst path 0.095 ns. The 2 ns left under Timing budget is not
+there once the register and buffer delays of the routed paths are counted.
+The derivative therefore needs its placed setup slack at least as good as the
+base's (+0.002 ns after placement repair in full6) before the tree is built.
+
+The tag compare that decides a hit now starts from tag capture flops in the
+channels, 805 to 1,214 um from the centroid, where the base's stood 337 to
+1,102 um away. The tag ways read in 5.22 ns and have 2.2 ns to spare, so the
+placer can pull their capture flops towards the band and spend that spare on
+the `A_DOUT` wire. From the northern channel that wire passes the 80 um gap
+between the data and tag columns, which is all halo, so it runs about 270 um
+without a buffer. The data ways' read path is unchanged, since their capture
+flops stand at the pins in a channel as deep as the base's.
+
+Pins
+~~~~
+
+========= ============================================== ============================
+edge      ports                                          span (um)
+========= ============================================== ============================
+west      `clk`, `rst_n`, `dec_*` (144), `ex_*` (113)    full height, `clk` and `rst_n` within 30 of the middle
+north     `axi_*` (116)                                  x 0 to 514.9, above the west strip
+east      `ring_*` (24, with clock and reset)            y 567.8 to 1,290.6, the central band
+south     `scan_en`, `test_mode`, `scan_in`, `scan_out`  x 0 to 514.9, below the west strip
+========= ============================================== ============================
+
+Clock and power
+~~~~~~~~~~~~~~~
+
+`clk` enters at the middle of the west edge. The clock tree is built to the
+base's plan: the root gates stand at the centroid of the `clk` sinks, and a
+trunk of `sg13g2_buf_16` carries the clock from the pin, one buffer every
+300 um at most. The grid is the base's, with TopMetal1 stripes every 75.6 um
+across the full width as the supply pins and Metal5 straps over the macros.
+The block keeps 2% of the specification's 3% drop per rail, as the base does.
 
 Verification plan
 -----------------

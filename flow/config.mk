@@ -38,13 +38,28 @@ export SDC_FILE = $(IFU_SDC)
 # tree and repair added 32% to the area of the scanned cells in the first run
 # through the clock tree.
 export CORE_UTILIZATION = 53
+export IFU_REPAIR_GROWTH = 0.32
+# IFU_FLOORPLAN picks the configuration: base, which the ECO revision shares,
+# or square, the derivative for a square slot. Both lay out the same netlist.
+export IFU_FLOORPLAN ?= base
+ifeq ($(IFU_FLOORPLAN),square)
+# A square core of the base's area (3,777 sites by 480 rows), with margins of
+# six rows north and south and 49 sites east and west, derived in the plan.
+export IFU_CORE_WIDTH = 1812.96
+export IFU_CORE_HEIGHT = 1814.4
+export CORE_ASPECT_RATIO = 1.0
+export CORE_MARGIN = 22.68
+export DIE_ASPECT = 1.0
+else ifeq ($(IFU_FLOORPLAN),base)
 # Outline fixed at RTL freeze: 4,779 sites by 379 rows, derived in the plan.
 export IFU_CORE_WIDTH = 2293.92
 export IFU_CORE_HEIGHT = 1432.62
 export CORE_ASPECT_RATIO = 0.625
-export IFU_REPAIR_GROWTH = 0.32
 export CORE_MARGIN = 20
 export DIE_ASPECT = 1.6
+else
+$(error IFU_FLOORPLAN is '$(IFU_FLOORPLAN)': base or square)
+endif
 export FOOTPRINT_TCL = $(IFU_ROOT)/flow/scripts/floorplan.tcl
 export MAKE_TRACKS = $(IFU_ROOT)/flow/scripts/tracks.tcl
 export FASTROUTE_TCL = $(IFU_ROOT)/flow/scripts/routing.tcl

@@ -1,8 +1,16 @@
 source $::env(IFU_ROOT)/flow/lib/ifu.tcl
 
 # TARGETS
+# IFU_FLOORPLAN names the configuration: base (the ECO revision shares it) or
+# square, the derivative. Its plan section gives each target.
+set floorplan [expr {[info exists ::env(IFU_FLOORPLAN)] ? $::env(IFU_FLOORPLAN) : "base"}]
+if {$floorplan ni {base square}} {
+  puts "FAIL configuration: IFU_FLOORPLAN is '$floorplan', base or square expected"
+  puts "FLOORPLAN CHECK FAILED (1 failures)"
+  exit 1
+}
 set utilization_pct 53.0
-set aspect 1.6
+set aspect [expr {$floorplan eq "square" ? 1.0 : 1.6}]
 set halo_um 40.0
 set channel_um 100.0
 set signal_top Metal5
@@ -39,7 +47,8 @@ result settings_layers [expr {$::env(MAX_ROUTING_LAYER) eq $signal_top}] "signal
 # OUTLINE AND UTILIZATION
 set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
-result outline_aspect [expr {abs($core_width / $core_height - $aspect) < 0.02}] \
+set aspect_tolerance [expr {$floorplan eq "square" ? 0.005 : 0.02}]
+result outline_aspect [expr {abs($core_width / $core_height - $aspect) < $aspect_tolerance}] \
   [format "core %.1f x %.1f um, %.3f:1" $core_width $core_height [expr {$core_width / $core_height}]]
 set die [$block getDieArea]
 set die_width [microns [$die dx]]
@@ -60,10 +69,15 @@ result utilization [expr {$placed_pct <= $utilization_pct}] \
 
 # MACROS
 set macros [all_macros]
+if {$floorplan eq "square"} {
+  set data_orientations {R0 MX R0 MX}
+} else {
+  set data_orientations {R0 R0 MX MX}
+}
 set expected [list \
-  [macros_of $data_master] {R0 R0 MX MX} \
-  [macros_of $tag_master] {R0 R0 MX MX} \
-  [macros_of $btb_master] {R0}]
+  [macros_of $data_master] $data_orientations \
+  [macros_of $tag_master] $data_orientations \
+  [macros_of $btb_master] [expr {$floorplan eq "square" ? "MX" : "R0"}]]
 set count [expr {[llength [lindex $expected 0]] + [llength [lindex $expected 2]] + [llength [lindex $expected 4]]}]
 result macro_count [expr {[llength $macros] == 9 && $count == 9}] "[llength $macros] macros, 4 data, 4 tag and 1 BTB expected"
 foreach {insts orientations} $expected {
@@ -92,17 +106,35 @@ foreach first $macros {
   }
 }
 
-# Data ways on the north and south edges, each 100 um or more from its tag row.
 lassign [macros_of $data_master] d0 d1 d2 d3
 lassign [macros_of $tag_master] t0 t1 t2 t3
-foreach inst [list $d0 $d1] {
-  result data_north [expr {[$core yMax] - [[$inst getBBox] yMax] < [dbu 4]}] "[$inst getName] on the north edge"
+set btb [macros_of $btb_master]
+proc box_of {inst side} {
+  set box [$inst getBBox]
+  return [$box $side]
 }
-foreach inst [list $d2 $d3] {
-  result data_south [expr {[[$inst getBBox] yMin] - [$core yMin] < [dbu 4]}] "[$inst getName] on the south edge"
+if {$floorplan eq "square"} {
+  # Data ways D0 on the north edge and D3 on the south edge, each tag way
+  # flush with the east edge. Each capture channel, between a row that faces
+  # south and one that faces north, is 100 um or more.
+  result data_north [expr {[$core yMax] - [box_of $d0 yMax] < [dbu 4]}] "[$d0 getName] on the north edge"
+  result data_south [expr {[box_of $d3 yMin] - [$core yMin] < [dbu 4]}] "[$d3 getName] on the south edge"
+  foreach inst [list $t0 $t1 $t2 $t3] {
+    result tag_east [expr {[$core xMax] - [box_of $inst xMax] < [dbu 4]}] "[$inst getName] on the east edge"
+  }
+  set north_channel [microns [expr {min([box_of $d0 yMin], [box_of $t0 yMin]) - max([box_of $d1 yMax], [box_of $t1 yMax])}]]
+  set south_channel [microns [expr {min([box_of $d2 yMin], [box_of $t2 yMin]) - max([box_of $d3 yMax], [box_of $t3 yMax])}]]
+} else {
+  # Data ways on the north and south edges, each 100 um or more from its tag row.
+  foreach inst [list $d0 $d1] {
+    result data_north [expr {[$core yMax] - [box_of $inst yMax] < [dbu 4]}] "[$inst getName] on the north edge"
+  }
+  foreach inst [list $d2 $d3] {
+    result data_south [expr {[box_of $inst yMin] - [$core yMin] < [dbu 4]}] "[$inst getName] on the south edge"
+  }
+  set north_channel [microns [expr {min([box_of $d0 yMin], [box_of $d1 yMin]) - max([box_of $t0 yMax], [box_of $t1 yMax], [box_of $btb yMax])}]]
+  set south_channel [microns [expr {min([box_of $t2 yMin], [box_of $t3 yMin]) - max([box_of $d2 yMax], [box_of $d3 yMax])}]]
 }
-set north_channel [microns [expr {min([[$d0 getBBox] yMin], [[$d1 getBBox] yMin]) - max([[$t0 getBBox] yMax], [[$t1 getBBox] yMax], [[[macros_of $btb_master] getBBox] yMax])}]]
-set south_channel [microns [expr {min([[$t2 getBBox] yMin], [[$t3 getBBox] yMin]) - max([[$d2 getBBox] yMax], [[$d3 getBBox] yMax])}]]
 result channels [expr {$north_channel >= $channel_um && $south_channel >= $channel_um}] \
   [format "capture channels %.1f um north and %.1f um south" $north_channel $south_channel]
 
@@ -135,8 +167,15 @@ proc side {bterm} {
   if {[$box xMin] == [$die xMin]} { return west }
   return none
 }
-set sides {axi_* north dec_* east ex_* east clk east rst_n east ring_* west scan_* south test_mode south}
+# North and south pins stay clear of the data ways: east of them in the base,
+# west of them in the derivative.
+if {$floorplan eq "square"} {
+  set sides {axi_* north dec_* west ex_* west clk west rst_n west ring_* east scan_* south test_mode south}
+} else {
+  set sides {axi_* north dec_* east ex_* east clk east rst_n east ring_* west scan_* south test_mode south}
+}
 set data_east [expr {max([[$d1 getBBox] xMax], [[$d3 getBBox] xMax])}]
+set data_west [expr {min([[$d0 getBBox] xMin], [[$d3 getBBox] xMin])}]
 set misplaced {}
 set supply_pins {}
 foreach bterm [$block getBTerms] {
@@ -155,7 +194,9 @@ foreach bterm [$block getBTerms] {
   set found [side $bterm]
   if {$found ne $wanted} {
     lappend misplaced "$name $found"
-  } elseif {$wanted in {north south} && [[$bterm getBBox] xMin] < $data_east} {
+  } elseif {$wanted in {north south} && $floorplan eq "base" && [[$bterm getBBox] xMin] < $data_east} {
+    lappend misplaced "$name above or below a data way"
+  } elseif {$wanted in {north south} && $floorplan eq "square" && [[$bterm getBBox] xMax] > $data_west} {
     lappend misplaced "$name above or below a data way"
   }
   foreach pin [$bterm getBPins] {

@@ -1,6 +1,8 @@
 # PROJECT TESTS
 # make test is what CI runs. Every step runs, in parallel, even when another
-# fails. The mutant runs take six cores and the flow eight.
+# fails. The mutant runs take six cores, the base's placement eight and the
+# square derivative's seven. Both placements read one netlist, so synthesis
+# runs first.
 TEST_PYTHON ?= /usr/bin/python3
 SIGNOFF_CI_OUT ?= build/signoff-ci
 SIGNOFF_CI_CORES ?= 6
@@ -8,7 +10,8 @@ SIGNOFF_CI_CORES ?= 6
 .PHONY: test signoff-function model-tests
 
 test:
-	scripts/run_checks.sh --parallel signoff-function ci-flow model-tests reset-x reset-x-fault
+	-$(MAKE) --no-print-directory synth
+	scripts/run_checks.sh --parallel signoff-function ci-flow square-ci-flow model-tests reset-x reset-x-fault
 
 signoff-function:
 	signoff run signoff/igloo_ifu.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CI_CORES) --out $(SIGNOFF_CI_OUT)

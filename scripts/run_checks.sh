@@ -9,7 +9,7 @@ if [ "${1:-}" = "--parallel" ]; then
   shift
 fi
 
-log_dir=build/check-logs
+log_dir=${CHECK_LOG_DIR:-build/check-logs}
 mkdir -p "$log_dir"
 passed=0
 failed=0

@@ -27,7 +27,14 @@ REVISIONS = $(VIEWS_OUT)/base $(VIEWS_OUT)/eco
 
 .PHONY: views views-base views-eco
 
-views: views-base views-eco
+# The square derivative has no ECO revision.
+ifeq ($(IFU_FLOORPLAN),square)
+VIEWS_REVISIONS = base
+else
+VIEWS_REVISIONS = base eco
+endif
+
+views: $(addprefix views-,$(VIEWS_REVISIONS))
 
 views-base: $(BASE_VIEWS)
 
@@ -155,7 +162,7 @@ VIEWS_CHECK_STA = sta -exit -no_init -no_splash -threads $(CHECK_THREADS)
 .PHONY: views-check views-check-revision views-check-fault
 
 views-check:
-	@failed=""; for revision in base eco; do \
+	@failed=""; for revision in $(VIEWS_REVISIONS); do \
 	  $(MAKE) --no-print-directory views-check-revision VIEWS_CHECK_IN=$(VIEWS_OUT)/$$revision \
 	    VIEWS_CHECK_OUT=$(VIEWS_CHECK_BUILD)/$$revision || failed="$$failed $$revision"; \
 	done; \

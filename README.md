@@ -163,10 +163,13 @@ The test command is `make test`, which CI runs.
 
 ## Known weaknesses
 
-- In the filter state a fetch at a BTT target reads the BTT only when its own
-  branch came from the BTT, so a chain of taken branches inside a loop keeps
-  reading the BTB. Predictions are unaffected; the power saving is smaller
-  than the specification's loop filter rule allows.
+- While the loop filter runs, the target of a taken branch predicted from a
+  BTB entry reads the BTB even when it is trained, as do return targets and
+  replays (the exceptions are listed in the interface specification's loop
+  filter section). Predictions are unaffected. The reference model was run
+  on the twelve bench programs with and without the first exception: reading
+  the BTT at such trained targets would save 8 of 219,187 BTB reads (1 in
+  loops, 6 in resets, 1 in wfi, none in the other nine).
 - The bench compares all eight counters exactly with the model only in the
   calls and loops runs. The other runs inject stalls, resets, redirects or
   WFI windows that the model does not follow, and check counters by their
