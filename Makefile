@@ -10,6 +10,7 @@ ifeq ($(IFU_FLOORPLAN),square)
 LEVEL_TOML = signoff/igloo_ifu_square.toml
 EARLY_OUT ?= build/signoff-early-square
 PICTURE_PNG ?= runs/square_placed.png
+EXTRA_DRC_OUT ?= build/signoff-extra-drc-square-$(EXTRA_DRC_VARIANT)
 UTILIZATION_ASPECT = 1.0
 else
 LEVEL_TOML = signoff/igloo_ifu.toml
@@ -140,9 +141,10 @@ signoff-level: closure
 # database (EXTRA_DRC_VARIANT=closure).
 EXTRA_DRC_VARIANT ?= base
 EXTRA_DRC_JOBS ?= 1
+EXTRA_DRC_OUT ?= build/signoff-extra-drc-$(EXTRA_DRC_VARIANT)
 signoff-extra-drc:
 	signoff run signoff/igloo_ifu_extra_drc.toml --only drc -D build=$(BUILD) -D variant=$(EXTRA_DRC_VARIANT) \
-	  --out build/signoff-extra-drc-$(EXTRA_DRC_VARIANT) -j $(EXTRA_DRC_JOBS)
+	  --out $(EXTRA_DRC_OUT) -j $(EXTRA_DRC_JOBS)
 
 # Insertion delay and skew by root gate, and hold buffers on macro inputs.
 # Placement parasitics unless CLOCK_SPEF names an extraction.

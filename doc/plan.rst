@@ -848,7 +848,9 @@ Clock and power
 `clk` enters at the middle of the west edge. The clock tree is built to the
 base's plan: the root gates stand at the centroid of the `clk` sinks, and a
 trunk of `sg13g2_buf_16` carries the clock from the pin, one buffer every
-300 um at most. The grid is the base's, with TopMetal1 stripes every 75.6 um
+300 um at most. In run square1 the 7,018 sinks had their centroid at
+(688, 939), about 200 um west of the BTB's halo, and the trunk was three
+buffers over 709 um, against 863 um in the base. The grid is the base's, with TopMetal1 stripes every 75.6 um
 across the full width as the supply pins and Metal5 straps over the macros.
 The block keeps 2% of the specification's 3% drop per rail, as the base does.
 

@@ -251,6 +251,10 @@ if {[info exists ::env(ECO_CLOCK_SLEW)]} {
     if {$driver eq "NULL"} {
       continue
     }
+
+    # A repeater copies its driver. Behind a clock gate, a size-1 cell, a
+    # strong repeater would only load the gate more, so such a net is reported.
+    set repeatable [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]
     set worst_slew 0.0
     set worst {}
     set loads {}
@@ -265,6 +269,10 @@ if {[info exists ::env(ECO_CLOCK_SLEW)]} {
       }
     }
     if {$worst_slew <= $::env(ECO_CLOCK_SLEW)} {
+      continue
+    }
+    if {!$repeatable} {
+      utl::warn FLW 2 "clock net $name has [format %.3f $worst_slew] ns of slew behind [[$driver getInst] getName], which is not a buffer"
       continue
     }
     set origin [iterm_xy $driver]

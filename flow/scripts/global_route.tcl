@@ -73,6 +73,14 @@ foreach net [$block getNets] {
   if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
     continue
   }
+
+  # A clock gate's own buffer stays beside it. The gate is a size-1 cell and
+  # cannot drive the wire across the macro itself.
+  set input [[$buffer findITerm A] getNet]
+  if {$input ne "NULL" && [$input getFirstOutput] ne "NULL"
+      && [[[[$input getFirstOutput] getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+    continue
+  }
   set count 0
   set sum_x 0
   set sum_y 0

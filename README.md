@@ -124,11 +124,12 @@ The test command is `make test`, which CI runs.
 
 | command | what it does |
 |---|---|
-| `make test` | signoff's lock, design, bench, coverage and mutant checks, the model's tests, the four-state reset check, and the flow through placement with the floorplan check, its planted faults and signoff's early constraint check |
+| `make test` | signoff's lock, design, bench, coverage and mutant checks, the model's tests, the four-state reset check, and for the base and the square derivative the flow through placement with the floorplan check, its planted faults and signoff's early constraint check |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow by stage, in `build/igloo_ifu`, with a database after each stage |
 | `make closure` | the routed base's last misses repaired on sign-off's parasitics by the ECO script with the base's constraints, and clock nets over the slew limit split by a repeater; the base revision's final database and GDS |
 | `make eco`, `make eco-gds` | the ECO revision from the base's final (closure) database |
-| `make signoff` | both revisions to GDS, each with its whole sign-off and the project's checks; `SIGNOFF_FLAGS=--release` applies the release bars, which needs the lock beside the checkout |
+| `make signoff` | both revisions and the square derivative to GDS, each with its whole sign-off and the project's checks, the derivative beside the base on `SQUARE_CORES` (7) threads; `SIGNOFF_FLAGS=--release` applies the release bars, which needs the lock beside the checkout |
+| `make square-TARGET` | any target for the square derivative `igloo_ifu_square` (for example `square-place`, `square-closure`, `square-check-floorplan`, `square-views`), in `build/igloo_ifu_square` from the base's netlist; `make square-signoff-level` is its part of `make signoff` |
 | `make views` | for each revision: GDS, abstract LEF, Liberty at slow and fast, netlists with and without supply pins, SPEF at slow and fast, SDC per mode, in `build/igloo_ifu/views` |
 | `make views-check` | each revision's views read back in fresh sessions: LEF pins against the netlist, both Liberty views' arcs with the fast clock-to-output below the slow one, both netlists linked, and the netlist with each SPEF and SDC; `make views-check-fault` must fail on a fast view that holds the slow delays |
 | `make signoff-extra-drc` | the kit's extra DRC rules on a revision's GDS (`EXTRA_DRC_VARIANT=closure` or `eco`) |
