@@ -191,6 +191,46 @@ revision. The Liberty views carry neither clock uncertainty nor a transition
 limit, so with the ECO revision the chip must itself time the block's ports
 with 60 ps of hold uncertainty and hold their transitions to 0.8 ns.
 
+Square derivative
+-----------------
+
+`igloo_ifu_square` is the base revision's netlist in a square block for chips
+with a square slot. Its ports, clocks, resets, modes and port budgets are the
+base's. Only the outline and the pin edges differ. It is not yet signed off,
+and the figures below come from its first layout (run square1), so they are
+provisional.
+
+The core is 1,812.96 by 1,814.40 um and the block 1,860.00 by 1,859.76 um
+(1.0001:1), with the core 23.52 um inside the east and west edges and
+22.68 um inside the north and south edges.
+
+========= ================================================ ============================== ==========
+edge      ports                                            span (um)                      pin layer
+========= ================================================ ============================== ==========
+north     `axi_*`                                          x 0 to 515                     Metal2
+west      `dec_*`                                          y 960 to 1,860                 Metal3
+west      `clk`, `rst_n`                                   y 900 to 960                   Metal3
+west      `ex_*`                                           y 0 to 900                     Metal3
+east      `ring_clk`, `ring_rst_n`, `ring_*`               y 568 to 1,291 (central band)  Metal3
+south     `scan_en`, `test_mode`, `scan_in`, `scan_out`    x 0 to 515                     Metal2
+========= ================================================ ============================== ==========
+
+The macros fill the east part of the block in one column of data and tag
+ways, so the AXI and test pins are confined to the west strip. The supply
+pins are the base's TopMetal1 stripes, a VSS and VDD pair every 75.6 um
+across the full width, and the block keeps the same 2% share of the static
+drop. Sign-off of square1, feeding the TopMetal1 pins, read 0.97 mV (0.081%)
+on the worse rail.
+
+`clk` enters at the middle of the west edge and a trunk of three buffers over
+709 um carries it to the root gates. Sign-off's mean clock arrival at the
+registers, with an `sg13g2_buf_4` driving the pin, was 2.40 ns at slow,
+1.55 ns at typical and 1.07 ns at fast for `clk` (base 2.42, 1.55 and 1.06),
+and 0.87, 0.56 and 0.38 ns for `ring_clk`. Its clock skew figure was 0.89 ns,
+and the worst port register stood 0.50 ns from the mean at slow, at the port
+skew limit. A chip that takes the derivative must balance its tree to these
+means in the same way as for the base.
+
 Hand-off views
 --------------
 

@@ -939,3 +939,8 @@ revisions' release sign-offs pass every check, the mutant bar included (26 of
 30), so the release is signed off. The run took two invocations, the second
 after a bench fix, so a single clean run with the fixed bench is still to
 come.
+
+The square derivative's first layout (run square1) placed and routed with
+its floorplan, but its sign-off fails on setup and transition at the data
+ways' write-data pins, on clock slew and port skew in the tag compare's
+trees and on one antenna. It is not signed off, and release 1.2 waits for it.

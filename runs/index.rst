@@ -281,6 +281,46 @@ stage of that run.
      - 0
      - 910,598 (base), 912,877 (ECO)
      - 54%
+   * - square1
+     - 0999375
+     - square derivative, placement
+     - +0.031
+     - 0.00
+     - -0.214
+     - not run
+     - not run
+     - 759,480
+     - 49.5%
+   * - square1
+     - 0999375
+     - square derivative, clock tree
+     - +0.003
+     - 0.00
+     - +0.150
+     - not run
+     - not run
+     - 894,170
+     - 53.6%
+   * - square1
+     - 0414e1e
+     - square derivative, global route
+     - -0.134
+     - -0.66
+     - -0.063
+     - 0
+     - not run
+     - 907,074
+     - 54.0%
+   * - square1
+     - 0414e1e
+     - square derivative, closure database and GDS
+     - -0.315
+     - -0.56
+     - +0.063
+     - 0
+     - 0
+     - 911,927
+     - 54%
 
 The real1 and real3 figures are the placement reports of those runs, and the
 real1 WNS is before setup repair. The full1 clock tree row is the flow's
@@ -298,7 +338,9 @@ to global route are the flow's stage hooks, its routed row the closure
 script's reading before any repair, and the closure, closure4 and eco4 rows
 the script's figures after routing, which sign-off matched on closure and
 closure4. The full5 and full6 rows are sign-off's, on databases identical to
-closure4's and eco4's.
+closure4's and eco4's. The square1 rows to global route are the flow's stage
+hooks, and its last row is the closure script's figures after routing, which
+sign-off matched in setup.
 
 Records
 -------
@@ -319,3 +361,4 @@ Records
    eco4
    full5
    full6
+   square1

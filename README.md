@@ -7,7 +7,9 @@ table and a return stack, and saves array energy with way pointers and a loop
 filter with a 48-entry branch trace table. It is hardened as one flat block,
 `igloo_ifu`, in IHP SG13G2 at 120 MHz, with nine SRAM macros, in two
 revisions: the base, and an ECO revision for the automotive-grade stepping
-with 60 ps of hold uncertainty and a 0.8 ns transition limit.
+with 60 ps of hold uncertainty and a 0.8 ns transition limit. A derivative,
+`igloo_ifu_square`, lays out the same netlist in a square outline for chips
+with a square slot, and is not yet signed off.
 
 ![base revision's final layout, runs full5 and full6](runs/full5.png)
 
@@ -78,6 +80,44 @@ at both corners (fast clock-to-output at a median of 0.43 times the slow
 one), both netlists, and timing on the netlist with the views' SPEF and SDC,
 which gives the sign-off slacks of each revision (doc/integration.rst). The
 views were not built again from full6, whose databases equal full5's.
+
+### Square derivative
+
+`igloo_ifu_square` has its floorplan (doc/plan.rst, section Square
+derivative, with review rows S1 to S8), its sign-off configuration, its
+floorplan check and its place in `make signoff` and `make test`. Its first
+layout, run square1 (runs/square1.rst; placement and tree from commit
+0999375, routing from 0414e1e, seven threads), placed at +0.031 ns, routed
+with 0 violations and no overflow, and read -0.154 ns on sign-off's
+parasitics before its closure stage, against -1.422 ns for the routed base.
+After the closure stage `signoff run signoff/igloo_ifu_square.toml` failed
+five checks, so the derivative is **not signed off**:
+
+- setup at slow: -0.315 ns on 4 endpoints, the refill unit's write data to
+  data way D2's `A_DIN`,
+- transition at the macro pins: `A_DIN[39]` of D2 at 0.69 ns against its
+  0.595 ns limit (two more pins over at slow),
+- clocks: 169 ps of clock slew at typical on six capture flops in the
+  southern channel (150 allowed), and one port register 0.7 ps over the
+  0.5 ns port skew,
+- antenna: one net at a ratio of 208 (200 allowed),
+- record: runs/signoff.csv has no row for the derivative, which a passing
+  sign-off will record.
+
+LVS, DRC with the kit's main rules, IR drop (0.081%), power (59.8 mW at
+typical, estimate), gate-level simulation, equivalence, crossings, routing
+and the mutant bar (26 of 30) passed in that run. On its closure
+database the project's checks pass: scan shift through all eight chains, the
+reset X check, utilization (54.15% used, 3,153 hold buffers or 5.66% of the
+cell area), the idle ratio (3.51%) and the slew window (12 nets). The causes
+and three changes for the next attempt are in the run record. The
+derivative's die is 1,860.00 by 1,859.76 um (3,459,154 um2, 1.0001:1), and
+CI runs its placement with the floorplan check, the planted faults and
+signoff's early check. No views, extra DRC run or recorded sign-off figures
+exist for it yet.
+
+**Release 1.2**, one `make signoff` on a clean checkout for all three
+configurations, has not been run. It waits for the derivative to close.
 
 ## Targets and results
 
@@ -154,6 +194,12 @@ The test command is `make test`, which CI runs.
 
 ## Open items
 
+- The square derivative is not signed off (run square1: setup, macro pin
+  transition, clock slew and skew, one antenna), and its views, extra DRC
+  run, integration notes and recorded figures do not exist yet. Its misses
+  stand in signoff/pending.
+- Release 1.2 has not been run. Its `make signoff` runs the derivative
+  beside the base, and no such run has been made.
 - No single `make signoff` from a clean checkout has run with the fixed
   bench (7f901b5 or later). Run full6 took two invocations in one checkout,
   the second after the bench fix, and the first one's idle-ratio checks
