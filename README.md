@@ -50,7 +50,7 @@ equivalence with the frozen RTL, gate-level simulation, crossings, IR drop,
 power, the outline goal, the lock, the record and the mutant bar (26 of 30,
 20 of 20 in control logic). The ECO revision passes the same checks, and its
 frozen items (logic, clock tree, pins, pin order, outline) show no change
-against the base revision's final database. No item is left pending.
+against the base revision's final database. No item of either revision is left pending.
 
 The mutant bar is met because the resets run now checks when the default
 configuration word takes effect after a ring reset alone, a window that the
