@@ -155,5 +155,10 @@ drop, a mean `clk` arrival of 2.40 ns at slow and a worst hold slack of
 +0.063 ns at fast. Its record check failed too, since runs/signoff.csv has no
 row for the derivative.
 
-The derivative is not signed off. Views, the kit's extra DRC rules and a
-recorded sign-off were not run on it.
+`make square-views` built the views from this closure database, and
+`make square-views-check` read them back and passed, with a worst setup slack
+of -0.315 ns at slow and hold of +0.063 ns at fast on the netlist with the
+views' SPEF and SDC.
+
+The derivative is not signed off. The kit's extra DRC rules and a recorded
+sign-off were not run on it.

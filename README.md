@@ -113,8 +113,11 @@ cell area), the idle ratio (3.51%) and the slew window (12 nets). The causes
 and three changes for the next attempt are in the run record. The
 derivative's die is 1,860.00 by 1,859.76 um (3,459,154 um2, 1.0001:1), and
 CI runs its placement with the floorplan check, the planted faults and
-signoff's early check. No views, extra DRC run or recorded sign-off figures
-exist for it yet.
+signoff's early check. `make square-views` built its views from square1's
+closure database and `make square-views-check` read them back (VIEWS CHECK
+PASS, with the sign-off's slacks: -0.315 ns setup at slow, +0.063 ns hold at
+fast). They are trial views of a layout that is not signed off. No run of the
+kit's extra DRC rules and no recorded sign-off figures exist for it yet.
 
 **Release 1.2**, one `make signoff` on a clean checkout for all three
 configurations, has not been run. It waits for the derivative to close.
@@ -170,7 +173,7 @@ The test command is `make test`, which CI runs.
 | `make eco`, `make eco-gds` | the ECO revision from the base's final (closure) database |
 | `make signoff` | both revisions and the square derivative to GDS, each with its whole sign-off and the project's checks, the derivative beside the base on `SQUARE_CORES` (7) threads; `SIGNOFF_FLAGS=--release` applies the release bars, which needs the lock beside the checkout |
 | `make square-TARGET` | any target for the square derivative `igloo_ifu_square` (for example `square-place`, `square-closure`, `square-check-floorplan`, `square-views`), in `build/igloo_ifu_square` from the base's netlist; `make square-signoff-level` is its part of `make signoff` |
-| `make views` | for each revision: GDS, abstract LEF, Liberty at slow and fast, netlists with and without supply pins, SPEF at slow and fast, SDC per mode, in `build/igloo_ifu/views` |
+| `make views` | for each revision (`make square-views` for the derivative): GDS, abstract LEF, Liberty at slow and fast, netlists with and without supply pins, SPEF at slow and fast, SDC per mode, in `build/igloo_ifu/views` |
 | `make views-check` | each revision's views read back in fresh sessions: LEF pins against the netlist, both Liberty views' arcs with the fast clock-to-output below the slow one, both netlists linked, and the netlist with each SPEF and SDC; `make views-check-fault` must fail on a fast view that holds the slow delays |
 | `make signoff-extra-drc` | the kit's extra DRC rules on a revision's GDS (`EXTRA_DRC_VARIANT=closure` or `eco`) |
 | `make gds-compare GDS_B=FILE` | a GDS against the base's final one (or `GDS_A`), shape by shape; `make gds-compare-fault` must fail on the base against the ECO |
@@ -195,9 +198,11 @@ The test command is `make test`, which CI runs.
 ## Open items
 
 - The square derivative is not signed off (run square1: setup, macro pin
-  transition, clock slew and skew, one antenna), and its views, extra DRC
-  run, integration notes and recorded figures do not exist yet. Its misses
-  stand in signoff/pending.
+  transition, clock slew and skew, one antenna, no record). One closing
+  attempt has been made of the three that a miss needs before it is left
+  standing. Its views exist only as a trial on square1, its integration
+  notes are provisional, and the kit's extra DRC rules have not run on it.
+  Its misses stand in signoff/pending.
 - Release 1.2 has not been run. Its `make signoff` runs the derivative
   beside the base, and no such run has been made.
 - No single `make signoff` from a clean checkout has run with the fixed
