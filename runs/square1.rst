@@ -122,7 +122,8 @@ into the central band as the plan expected. Every such tree crosses a data
 row, and its branches into the southern channel run around the data ways.
 The closure stage split 16 such nets. The six clock pins over 150 ps at
 typical and the one port register 0.7 ps over the skew limit are capture
-flops in the southern channel.
+flops in the southern channel. Sign-off's clock skew figure is 0.89 ns and
+its port skew 0.50 ns, against 0.48 and 0.22 ns for the base (run full6).
 
 Antenna. One net kept a ratio of 208 after four repair rounds.
 

@@ -124,36 +124,38 @@ configurations, has not been run. It waits for the derivative to close.
 
 ## Targets and results
 
-Both columns come from run full6 (commits 2959f73 and 7f901b5) and its
-release sign-offs. Its databases equal those of runs full5, closure4 (base)
+The base and ECO columns come from run full6 (commits 2959f73 and 7f901b5)
+and its release sign-offs. The square derivative's column comes from run
+square1 (commits 0999375 and 0414e1e) and a sign-off without the release
+bars that failed, so its figures are not signed off. Its databases equal those of runs full5, closure4 (base)
 and eco4 (ECO), whose records give the figures that sign-off does not print,
 such as the clock insertion and the ECO's touched cells. runs/signoff.csv
 holds the recorded figures, which both of full6's sign-offs matched. Bench
 figures come from the frozen RTL (commit 0123e50) and hold on both
 revisions' netlists.
 
-| target | specification | base | ECO revision |
-|---|---|---|---|
-| core clock, setup | 8.333 ns at 1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty | +0.095 ns at slow (+1.63 typical, +2.35 fast) | +0.043 ns at slow (+1.64 typical, +2.36 fast) |
-| hold | base 0.04 ns, ECO 0.06 ns uncertainty | met, worst +0.079 ns at fast | met, worst +0.056 ns at fast |
-| maximum transition | base 1.2 ns, ECO 0.8 ns | no pin over | no pin over |
-| clock slew | 150 ps at typical | 113.9 ps worst register clock pin | 114.6 ps worst register clock pin |
-| clock insertion (`clk`, mean) | none stated | 2.42 ns slow, 1.55 typical, 1.06 fast; skew 0.48 ns | 2.42 ns slow, 1.55 typical, 1.06 fast; skew 0.48 ns (tree frozen) |
-| ECO size | at most 3% of cells touched | | 0.59%: 134 added (133 repair buffers, 1 hold buffer), 95 resized of which 56 moved; 8 antenna diodes not counted |
-| throughput on sequential hits | one packet per cycle | 1000 packets per kcycle | the same netlist behaviour (gate-level runs pass) |
-| predicted-taken BTB hit | one bubble | 1 | 1 |
-| redirect to first packet on a hit | at most 5 cycles | 4 | 4 |
-| stale way pointer | one replayed fetch | 2 cycles at decode | 2 |
-| cell count | about 31,000 | 31,845 logic cells, 36,829 with buffers and ties at synthesis; 47,990 placed with tree, hold and repair | 48,132 placed |
-| outline | 1.6:1 at 53% | die 2,352.48 by 1,470.42 um (1.600:1), core 2,293.92 by 1,432.62 um; 54.16% used | 54.23% used |
-| static IR drop | 3% per rail, 2% kept by the block | 0.063% (0.76 mV) | 0.063% (0.76 mV) |
-| DRC, LVS | no marker, every pin on its net | 0 markers (main rules), LVS clean | 0 markers (main rules), LVS clean |
-| power | none stated | 58.1 mW on the workload at typical (estimate: typical corner, zero-delay activity) | 58.2 mW (estimate, as for the base) |
-| idle power | at most 15% of full load | 3.77% (1.94 mW in WFI against 51.6 mW on sequential hits, typical corner, extracted parasitics) | 3.76% (1.94 mW against 51.7 mW) |
-| hold buffers | under 8% of cell area | 3,060, 5.49% | 3,061, 5.47% |
-| scan | full scan, one chain group per clock | 8 chains shift on the final netlist (7 on `clk`, 1 on `ring_clk`) | 8 chains shift on the ECO netlist |
-| mutants | 26 of 30 (85%), 14 of 20 in control | 26 of 30, 20 of 20 in control | 26 of 30, 20 of 20 in control |
-| coverage | 90% of lines and branches | 99.6% of lines, 99.2% of branches | the same |
+| target | specification | base | ECO revision | square derivative (square1, not signed off) |
+|---|---|---|---|---|
+| core clock, setup | 8.333 ns at 1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty | +0.095 ns at slow (+1.63 typical, +2.35 fast) | +0.043 ns at slow (+1.64 typical, +2.36 fast) | -0.315 ns at slow, missed on 4 endpoints (+1.58 typical, +2.32 fast) |
+| hold | base 0.04 ns, ECO 0.06 ns uncertainty | met, worst +0.079 ns at fast | met, worst +0.056 ns at fast | met, worst +0.063 ns at fast |
+| maximum transition | base 1.2 ns, ECO 0.8 ns | no pin over | no pin over | 3 macro pins over at slow (data way D2 `A_DIN`, 0.69 ns against its 0.595 ns) |
+| clock slew | 150 ps at typical | 113.9 ps worst register clock pin | 114.6 ps worst register clock pin | 169.3 ps, 6 register clock pins over |
+| clock insertion (`clk`, mean) | none stated | 2.42 ns slow, 1.55 typical, 1.06 fast; skew 0.48 ns | 2.42 ns slow, 1.55 typical, 1.06 fast; skew 0.48 ns (tree frozen) | 2.40 ns slow, 1.55 typical, 1.07 fast; skew 0.89 ns |
+| ECO size | at most 3% of cells touched | | 0.59%: 134 added (133 repair buffers, 1 hold buffer), 95 resized of which 56 moved; 8 antenna diodes not counted |  |
+| throughput on sequential hits | one packet per cycle | 1000 packets per kcycle | the same netlist behaviour (gate-level runs pass) | the same netlist (gate-level runs pass) |
+| predicted-taken BTB hit | one bubble | 1 | 1 | 1 |
+| redirect to first packet on a hit | at most 5 cycles | 4 | 4 | 4 |
+| stale way pointer | one replayed fetch | 2 cycles at decode | 2 | 2 |
+| cell count | about 31,000 | 31,845 logic cells, 36,829 with buffers and ties at synthesis; 47,990 placed with tree, hold and repair | 48,132 placed | 48,277 placed |
+| outline | 1.6:1 at 53% | die 2,352.48 by 1,470.42 um (1.600:1), core 2,293.92 by 1,432.62 um; 54.16% used | 54.23% used | die 1,860.00 by 1,859.76 um (1.0001:1, 3,459,154 um2), core 1,812.96 by 1,814.40 um; 54.15% used |
+| static IR drop | 3% per rail, 2% kept by the block | 0.063% (0.76 mV) | 0.063% (0.76 mV) | 0.081% (0.97 mV) |
+| DRC, LVS | no marker, every pin on its net | 0 markers (main rules), LVS clean | 0 markers (main rules), LVS clean | 0 markers (main rules), LVS clean; one net over the antenna ratio |
+| power | none stated | 58.1 mW on the workload at typical (estimate: typical corner, zero-delay activity) | 58.2 mW (estimate, as for the base) | 59.8 mW (estimate, as for the base) |
+| idle power | at most 15% of full load | 3.77% (1.94 mW in WFI against 51.6 mW on sequential hits, typical corner, extracted parasitics) | 3.76% (1.94 mW against 51.7 mW) | 3.51% |
+| hold buffers | under 8% of cell area | 3,060, 5.49% | 3,061, 5.47% | 3,153, 5.66% |
+| scan | full scan, one chain group per clock | 8 chains shift on the final netlist (7 on `clk`, 1 on `ring_clk`) | 8 chains shift on the ECO netlist | 8 chains shift on the closure netlist |
+| mutants | 26 of 30 (85%), 14 of 20 in control | 26 of 30, 20 of 20 in control | 26 of 30, 20 of 20 in control | 26 of 30, 20 of 20 in control |
+| coverage | 90% of lines and branches | 99.6% of lines, 99.2% of branches | the same | the same |
 
 ## Using the repository
 
