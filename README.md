@@ -207,6 +207,12 @@ The test command is `make test`, which CI runs.
   Its misses stand in signoff/pending.
 - Release 1.2 has not been run. Its `make signoff` runs the derivative
   beside the base, and no such run has been made.
+- Three shared flow scripts changed for the derivative (the floorplan script,
+  the global-route hook and the closure script). A floorplan run of the base
+  from them gave databases equal by MD5 to full6's. The later stages were not
+  rerun for the base: by reading, neither change to the global-route hook or
+  the closure script applies to any net of the base, and the release run is
+  to confirm it by MD5.
 - No single `make signoff` from a clean checkout has run with the fixed
   bench (7f901b5 or later). Run full6 took two invocations in one checkout,
   the second after the bench fix, and the first one's idle-ratio checks
