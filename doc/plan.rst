@@ -854,6 +854,33 @@ buffers over 709 um, against 863 um in the base. The grid is the base's, with To
 across the full width as the supply pins and Metal5 straps over the macros.
 The block keeps 2% of the specification's 3% drop per rail, as the base does.
 
+Changes after the first layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run square1 routed clean but missed setup, the data ways' write-data
+transition and the clock slew limit (its run record gives the paths). Three
+causes came from its layout, and each has a change that the derivative's
+configuration turns on; the base runs none of them.
+
+- Write data. The refill unit drives the same `A_DIN` bit of all four data
+  ways, and in this column of ways each bit was one buffered net across both
+  capture channels, about 1.4 mm, with the hold repair's delay cells on its
+  shared part. After the tree, and before repair, each bit's buffers are
+  taken out and the four pins split by channel (pins within 400 um of each
+  other in y), each pair behind its own `sg13g2_buf_8` at its pins. Hold
+  repair can then delay the near channel without delaying the far one.
+- Tag compare clocks. A tag compare gate drives its way's 64 data capture
+  flops in a channel and its 24 tag capture flops in the central band, a
+  data way's height apart. Before the tree, a synthesized gate's loads are
+  grouped by y (a gap of more than 150 um starts a group), and each group
+  away from the gate gets a `sg13g2_buf_16` at its centroid behind the gate's
+  own buffer, so that its tree starts on its own side of the row. The root
+  gates are left out.
+- Macro clock edges. The closure stage's clock slew split put a repeater on
+  the fetch tree's branch to data way D2 and moved its capture edge. In the
+  derivative that split leaves a macro's clock pin, and the delay buffers in
+  front of it, on the driver's net.
+
 Verification plan
 -----------------
 

@@ -50,6 +50,18 @@ export IFU_CORE_HEIGHT = 1814.4
 export CORE_ASPECT_RATIO = 1.0
 export CORE_MARGIN = 22.68
 export DIE_ASPECT = 1.0
+# Changes from run square1, each read from its layout and set for the
+# derivative alone (the plan's section for it): the write data gets a buffer
+# for each capture channel before repair after the tree, a synthesized clock
+# gate's registers across a macro row get a branch buffer of their own, and
+# the closure stage's clock slew repeaters leave the macro clock branches
+# where the tree put them.
+export IFU_WRITE_DATA_SPLIT = 1
+export IFU_SPLIT_GAP_UM = 400
+export IFU_SPLIT_BUFFER = sg13g2_buf_8
+export IFU_CLOCK_GATE_SPLIT = 1
+export IFU_GATE_SPLIT_GAP_UM = 150
+export ECO_CLOCK_SLEW_KEEP_MACROS = 1
 else ifeq ($(IFU_FLOORPLAN),base)
 # Outline fixed at RTL freeze: 4,779 sites by 379 rows, derived in the plan.
 export IFU_CORE_WIDTH = 2293.92

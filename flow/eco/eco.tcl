@@ -242,6 +242,17 @@ proc worst_clock_slew {} {
   return $worst
 }
 
+# A macro's clock pin, or the first of the delay buffers in front of it,
+# stays on its net where ECO_CLOCK_SLEW_KEEP_MACROS is 1 (the square
+# derivative). In run square1 a repeater took data way D2's clock branch and
+# moved the way's capture edge, and hold and setup repair then traded over
+# its write data (-0.154 ns before the stage, -0.315 ns after it).
+proc macro_clock_load {iterm} {
+  set inst [$iterm getInst]
+  return [expr {[[$inst getMaster] isBlock] || [string match clkmacro_delay* [$inst getName]]}]
+}
+set keep_macro_branches [expr {[info exists ::env(ECO_CLOCK_SLEW_KEEP_MACROS)] && $::env(ECO_CLOCK_SLEW_KEEP_MACROS)}]
+
 set clock_repeaters {}
 if {[info exists ::env(ECO_CLOCK_SLEW)]} {
   set group_span [dbu 250]
@@ -278,11 +289,18 @@ if {[info exists ::env(ECO_CLOCK_SLEW)]} {
     set origin [iterm_xy $driver]
     set seed [iterm_xy $worst]
     set group {}
+    set first_load {}
     set sum_x 0.0
     set sum_y 0.0
     foreach iterm $loads {
       set xy [iterm_xy $iterm]
+      if {$keep_macro_branches && [macro_clock_load $iterm]} {
+        continue
+      }
       if {[manhattan $xy $seed] <= $group_span && [manhattan $xy $origin] > $near_driver} {
+        if {$first_load eq {}} {
+          set first_load $iterm
+        }
         lappend group [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
         set sum_x [expr {$sum_x + [lindex $xy 0]}]
         set sum_y [expr {$sum_y + [lindex $xy 1]}]
@@ -296,7 +314,13 @@ if {[info exists ::env(ECO_CLOCK_SLEW)]} {
     set y [expr {int(([lindex $origin 1] + $sum_y / [llength $group]) / 2)}]
     insert_buffer -load_pins $group -buffer_cell [[[$driver getInst] getMaster] getName] \
       -buffer_name clkrepeater -net_name ${name}_repeated
-    set repeater [[[$worst getNet] getFirstOutput] getInst]
+    # With the macro loads left out, the worst pin may stay on the driver's
+    # net, so the repeater is found from a load that it drives.
+    set anchor $worst
+    if {$keep_macro_branches} {
+      set anchor $first_load
+    }
+    set repeater [[[$anchor getNet] getFirstOutput] getInst]
     $repeater setLocation $x $y
     $repeater setPlacementStatus PLACED
     lappend clock_repeaters [$repeater getName]

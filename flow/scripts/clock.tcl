@@ -59,6 +59,12 @@ foreach inst [all_macros] {
 }
 utl::report "Macro clocks: $macro_buffers delay buffers"
 
+# The square derivative splits the write data by capture channel before
+# repair (flow/scripts/write_data_split.tcl).
+if {[info exists ::env(IFU_WRITE_DATA_SPLIT)] && $::env(IFU_WRITE_DATA_SPLIT)} {
+  source $::env(IFU_ROOT)/flow/scripts/write_data_split.tcl
+}
+
 # Timing repair leaves slews alone, and after the tree some clock-gate enable
 # nets were at 1.7 ns, so slew and load repair runs first.
 repair_design_helper

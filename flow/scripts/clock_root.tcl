@@ -128,6 +128,86 @@ utl::report [format "Clock root: trunk of %d %s over %.0f um" $stages $root_buff
 # The kit's only clock gate is a size-1 cell, which reached 0.7 ns of slew on
 # the wire to its tree's first buffer. Each gate drives a strong buffer beside
 # it, and its tree starts from that buffer.
+#
+# In the square derivative (IFU_CLOCK_GATE_SPLIT) a synthesized gate's
+# registers can lie on both sides of a macro row: a tag compare gate drives
+# its way's data capture flops in a channel and its tag capture flops in the
+# central band (run square1, where such trees ran around a data way and six
+# of their pins broke the clock slew limit). The gate's loads are grouped by
+# y, a new group starting after a gap of more than IFU_GATE_SPLIT_GAP_UM, and
+# each group away from the gate gets a buffer of the root's size at its
+# centroid, driven from the gate's buffer, so that its tree starts on its own
+# side of the row.
+set split_gates [expr {[info exists ::env(IFU_CLOCK_GATE_SPLIT)] && $::env(IFU_CLOCK_GATE_SPLIT)}]
+set gate_branches 0
+proc split_gate_loads {gate buffer loads} {
+  set gap [dbu $::env(IFU_GATE_SPLIT_GAP_UM)]
+  set located {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    lappend located [list $y $x $iterm]
+  }
+  set located [lsort -integer -index 0 $located]
+  set groups {}
+  set group {}
+  set last_y {}
+  foreach entry $located {
+    set y [lindex $entry 0]
+    if {$last_y ne {} && $y - $last_y > $gap} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $entry
+    set last_y $y
+  }
+  lappend groups $group
+  if {[llength $groups] < 2} {
+    return 0
+  }
+  # The gate's own group is the one nearest to it in y.
+  lassign [$gate getLocation] gate_x gate_y
+  set home 0
+  set best {}
+  set index 0
+  foreach group $groups {
+    set low [lindex $group 0 0]
+    set high [lindex $group end 0]
+    set distance [expr {$gate_y < $low ? $low - $gate_y : ($gate_y > $high ? $gate_y - $high : 0)}]
+    if {$best eq {} || $distance < $best} {
+      set best $distance
+      set home $index
+    }
+    incr index
+  }
+  set branches 0
+  set index 0
+  foreach group $groups {
+    if {$index != $home} {
+      set sum_x 0
+      set sum_y 0
+      set names {}
+      foreach entry $group {
+        lassign $entry y x iterm
+        incr sum_x $x
+        incr sum_y $y
+        lappend names [iterm_name $iterm]
+      }
+      set count [llength $group]
+      insert_buffer -load_pins $names -buffer_cell $::env(IFU_CLOCK_ROOT_BUFFER) \
+        -buffer_name clkgate_branch -net_name [[[$buffer findITerm X] getNet] getName]_branch_$index
+      set branch [buffer_of [lindex $group 0 2]]
+      $branch setSourceType NETLIST
+      place_cell $branch [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+      utl::report [format "Clock root: gate %s, %d of its %d loads behind %s at (%.1f, %.1f) um" \
+        [$gate getName] $count [llength $loads] [$branch getName] \
+        [microns [expr {$sum_x / $count}]] [microns [expr {$sum_y / $count}]]]
+      incr branches
+    }
+    incr index
+  }
+  return $branches
+}
+
 set gate_buffers 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
@@ -145,6 +225,12 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   place_cell $buffer $x $y
   incr gate_buffers
+  if {$split_gates && ![string match u_gate_* [$inst getName]]} {
+    incr gate_branches [split_gate_loads $inst $buffer $loads]
+  }
 }
 utl::report "Clock root: $gate_buffers gate output buffers"
+if {$split_gates} {
+  utl::report "Clock root: $gate_branches gate branches split off by macro row"
+}
 detailed_placement
