@@ -198,7 +198,8 @@ Square derivative
 with a square slot. Its ports, clocks, resets, modes and port budgets are the
 base's. Only the outline and the pin edges differ. It is not yet signed off,
 and the figures below come from its first layout (run square1), so they are
-provisional.
+provisional. Its second attempt (run full7) did not reach a final database,
+so it gives none of these figures.
 
 The core is 1,812.96 by 1,814.40 um and the block 1,860.00 by 1,859.76 um
 (1.0001:1), with the core 23.52 um inside the east and west edges and

@@ -881,6 +881,19 @@ configuration turns on; the base runs none of them.
   derivative that split leaves a macro's clock pin, and the delay buffers in
   front of it, on the driver's net.
 
+The second attempt (run full7) placed as square1, routed with 0 violations
+and read -0.163 ns on sign-off's parasitics before its closure stage. The
+write-data split and the gate branches came out as planned. The closure's
+routing did not converge: a clock repeater that the stage put in the central
+band for tag compare gate `_59216_` in the northern channel gave a net across
+data way D1, and its wrong-way Metal5 jogs over the macro shorted the grid's
+straps. The fetch tree net behind it reaches from the southern channel to
+the northern one. The third attempt is to keep such nets off the macros:
+repeaters on their loads' side of a macro row, and the root gates' macro
+loads split by row as the synthesized gates' loads now are. The tag compare
+branches stood 0.44 ns after the registers' mean after the tree, close to
+the 0.5 ns port skew limit, which that attempt must also bring in.
+
 Verification plan
 -----------------
 

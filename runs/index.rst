@@ -321,6 +321,46 @@ stage of that run.
      - 0
      - 911,927
      - 54%
+   * - full7
+     - d3fccfc, clean checkout, release bars
+     - base, closure and ECO databases and GDS (equal to full6's by MD5), base and ECO release sign-offs run again by hand
+     - +0.095 (base), +0.043 (ECO)
+     - 0.00
+     - +0.079 (base), +0.056 (ECO)
+     - 0
+     - 0
+     - 910,598 (base), 912,877 (ECO)
+     - 54%
+   * - full7 (square2)
+     - d3fccfc
+     - square derivative, clock tree
+     - +0.004
+     - 0.00
+     - +0.150
+     - not run
+     - not run
+     - 900,359
+     - 54%
+   * - full7 (square2)
+     - d3fccfc
+     - square derivative, global route
+     - -0.189
+     - -0.63
+     - +0.038
+     - 0
+     - not run
+     - 910,997
+     - 54%
+   * - full7 (square2)
+     - d3fccfc
+     - square derivative, routed; closure stage stopped
+     - -0.163
+     - -0.28
+     - +0.052
+     - 0
+     - 0 routed; closure 24 shorts
+     - not read
+     - 54%
 
 The real1 and real3 figures are the placement reports of those runs, and the
 real1 WNS is before setup repair. The full1 clock tree row is the flow's
@@ -340,7 +380,10 @@ the script's figures after routing, which sign-off matched on closure and
 closure4. The full5 and full6 rows are sign-off's, on databases identical to
 closure4's and eco4's. The square1 rows to global route are the flow's stage
 hooks, and its last row is the closure script's figures after routing, which
-sign-off matched in setup.
+sign-off matched in setup. The full7 base and ECO row is sign-off's with the
+release bars on databases identical to full6's. The full7 square2 rows are
+the flow's stage hooks, and the routed row the closure script's reading
+before its repairs, on sign-off's parasitics; its placement is square1's.
 
 Records
 -------
@@ -362,3 +405,4 @@ Records
    full5
    full6
    square1
+   full7

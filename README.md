@@ -40,8 +40,9 @@ run, because the new bench traced real values that change every cycle and
 the power tool's VCD reader stopped on them. After the bench fix (commit
 7f901b5) a second `make signoff` in the same checkout rebuilt nothing and ran
 both revisions' release sign-offs and every project check again, and
-everything passed. A single command from a clean checkout of 7f901b5 or
-later has not been run.
+everything passed. The release run of 1.2 (full7, below) was one command
+from a clean checkout of a later commit: its project checks all passed, but
+its sign-offs gave no verdict.
 
 Every timing, electrical, layout and verification check of sign-off passes on
 the base: setup and hold at all three corners in both modes, slew, load,
@@ -110,7 +111,17 @@ and the mutant bar (26 of 30) passed in that run. On its closure
 database the project's checks pass: scan shift through all eight chains, the
 reset X check, utilization (54.15% used, 3,153 hold buffers or 5.66% of the
 cell area), the idle ratio (3.51%) and the slew window (12 nets). The causes
-and three changes for the next attempt are in the run record. The
+and three changes for the next attempt are in the run record.
+
+The second attempt made those three changes (commit 102bedf) and ran inside
+the release run full7 (runs/full7.rst). It placed as square1, routed with
+0 violations and read -0.163 ns on sign-off's parasitics before its closure
+stage, whose own repair reached +0.165 ns before routing. The stage's routing
+then did not converge: 24 Metal5 shorts on one clock repeater's net, which
+crossed data way D1 from the central band to a tag compare gate in the
+northern channel, stayed for 64 iterations, and the run was stopped. That
+attempt has no final database and no sign-off, so square1's figures remain
+the derivative's best, and two of the three attempts have been made. The
 derivative's die is 1,860.00 by 1,859.76 um (3,459,154 um2, 1.0001:1), and
 CI runs its placement with the floorplan check, the planted faults and
 signoff's early check. `make square-views` built its views from square1's
@@ -119,15 +130,31 @@ PASS, with the sign-off's slacks: -0.315 ns setup at slow, +0.063 ns hold at
 fast). They are trial views of a layout that is not signed off. No run of the
 kit's extra DRC rules and no recorded sign-off figures exist for it yet.
 
-**Release 1.2**, one `make signoff` on a clean checkout for all three
-configurations, has not been run. It waits for the derivative to close.
+**Release 1.2** is **not signed off**. Its run, full7 (runs/full7.rst), was
+`make signoff NUM_CORES=8 SIGNOFF_FLAGS="--release --record"` on a clean
+checkout of commit d3fccfc, beside the lock, in an empty build folder. It
+rebuilt the base and ECO revisions with every database identical by MD5 to
+full6's, and the project's checks passed on both, but the base's and the
+ECO's sign-offs in it stopped with `SIGNOFF ERROR` because `--record` cannot
+go with `--release`, and the derivative's closure stage did not converge
+(above), so its sign-off never started. The base's two
+sign-off commands from that recipe were then run by hand with `--release`
+alone, in the same checkout on the same databases: both ended **SIGNOFF
+PASS** (base 30 checks, ECO 31, setup +0.095 and +0.043 ns, hold +0.079 and
++0.056 ns, the record matched). The base and ECO revisions of release 1.2 are
+therefore release 1.1's layouts, signed off again under the release bars,
+and the derivative is not signed off. Release 1.2 does not meet its own bar
+of one command for all three configurations.
 
 ## Targets and results
 
 The base and ECO columns come from run full6 (commits 2959f73 and 7f901b5)
-and its release sign-offs. The square derivative's column comes from run
+and its release sign-offs; run full7 (commit d3fccfc) rebuilt the same
+databases by MD5, and its release sign-offs, run by hand, gave the same
+figures. The square derivative's column comes from run
 square1 (commits 0999375 and 0414e1e) and a sign-off without the release
-bars that failed, so its figures are not signed off. Its databases equal those of runs full5, closure4 (base)
+bars that failed, so its figures are not signed off; its second attempt
+(run full7) reached no final database. Its databases equal those of runs full5, closure4 (base)
 and eco4 (ECO), whose records give the figures that sign-off does not print,
 such as the clock insertion and the ECO's touched cells. runs/signoff.csv
 holds the recorded figures, which both of full6's sign-offs matched. Bench
@@ -173,7 +200,7 @@ The test command is `make test`, which CI runs.
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow by stage, in `build/igloo_ifu`, with a database after each stage |
 | `make closure` | the routed base's last misses repaired on sign-off's parasitics by the ECO script with the base's constraints, and clock nets over the slew limit split by a repeater; the base revision's final database and GDS |
 | `make eco`, `make eco-gds` | the ECO revision from the base's final (closure) database |
-| `make signoff` | both revisions and the square derivative to GDS, each with its whole sign-off and the project's checks, the derivative beside the base on `SQUARE_CORES` (7) threads; `SIGNOFF_FLAGS=--release` applies the release bars, which needs the lock beside the checkout |
+| `make signoff` | both revisions and the square derivative to GDS, each with its whole sign-off and the project's checks, the derivative beside the base on `SQUARE_CORES` (7) threads; `SIGNOFF_FLAGS=--release` applies the release bars, which needs the lock beside the checkout; figures are recorded by `signoff run CONFIG --record` in a run of its own, since `--record` stops a release run with SIGNOFF ERROR |
 | `make square-TARGET` | any target for the square derivative `igloo_ifu_square` (for example `square-place`, `square-closure`, `square-check-floorplan`, `square-views`), in `build/igloo_ifu_square` from the base's netlist; `make square-signoff-level` is its part of `make signoff` |
 | `make views` | for each revision (`make square-views` for the derivative): GDS, abstract LEF, Liberty at slow and fast, netlists with and without supply pins, SPEF at slow and fast, SDC per mode, in `build/igloo_ifu/views` |
 | `make views-check` | each revision's views read back in fresh sessions: LEF pins against the netlist, both Liberty views' arcs with the fast clock-to-output below the slow one, both netlists linked, and the netlist with each SPEF and SDC; `make views-check-fault` must fail on a fast view that holds the slow delays |
@@ -200,23 +227,20 @@ The test command is `make test`, which CI runs.
 ## Open items
 
 - The square derivative is not signed off (run square1: setup, macro pin
-  transition, clock slew and skew, one antenna, no record). One closing
-  attempt has been made of the three that a miss needs before it is left
-  standing. Its views exist only as a trial on square1, its integration
+  transition, clock slew and skew, one antenna, no record). Two closing
+  attempts have been made of the three that a miss needs before it is left
+  standing; the second (run full7) stopped in its closure stage's routing,
+  and the third, which keeps the clock nets that the closure stage changes
+  off the macros, has not been run. Its views exist only as a trial on square1, its integration
   notes are provisional, and the kit's extra DRC rules have not run on it.
   Its misses stand in signoff/pending.
-- Release 1.2 has not been run. Its `make signoff` runs the derivative
-  beside the base, and no such run has been made.
-- Three shared flow scripts changed for the derivative (the floorplan script,
-  the global-route hook and the closure script). A floorplan run of the base
-  from them gave databases equal by MD5 to full6's. The later stages were not
-  rerun for the base: by reading, neither change to the global-route hook or
-  the closure script applies to any net of the base, and the release run is
-  to confirm it by MD5.
-- No single `make signoff` from a clean checkout has run with the fixed
-  bench (7f901b5 or later). Run full6 took two invocations in one checkout,
-  the second after the bench fix, and the first one's idle-ratio checks
-  failed on the bench's trace, not on the design.
+- Release 1.2 is not signed off: its run (full7) gave no sign-off verdict,
+  because `--record` was passed with `--release`, and the derivative did not
+  close. No single `make signoff` from a clean checkout has yet ended with
+  SIGNOFF PASS on every configuration; full6 took two invocations, and full7's
+  base and ECO verdicts come from the recipe's sign-off commands run by hand.
+  The derivative must first have a sign-off of its own with `--record`, then
+  the release run with `--release` alone.
 - The mutant bar is met with no margin: 26 of 30 against 26. Which mutants
   are drawn depends on the equivalence proofs, which decide mutant 10 in
   some runs and not in others, and every draw so far leaves four survivors.
@@ -237,6 +261,12 @@ The test command is `make test`, which CI runs.
 - The bench cannot provoke the ring's busy status, and covers review finding
   R5 functionally, since a pending pointer write cannot be forced from the
   ports.
+- In the square derivative, one fetch tree net reaches from the southern
+  capture channel to the northern one, and the closure stage's clock slew
+  repeater for its far load made a net across a data way that the router
+  could not route (run full7). The tag compare branch buffers added for the
+  derivative put their registers 0.44 ns after the registers' mean after the
+  tree, close to the 0.5 ns port skew limit.
 - The scan shift simulation runs without delays, so it proves chain order,
   length and clocking, not shift timing.
 - The tree step itself still builds clock nets over the slew limit (two in
