@@ -55,6 +55,7 @@
   "bench": {
     "top": "igloo_ifu_tb",
     "files": [
+      "tb/ifu_tb_memory_map.sv",
       "tb/ifu_tb_axi_memory.sv",
       "tb/ifu_tb_ring_master.sv",
       "tb/igloo_ifu_tb.sv"

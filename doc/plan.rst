@@ -919,7 +919,24 @@ This plan, the interface document and a Python reference model come before the
 RTL. The self-checking testbench is written from the two documents. It runs a
 program image with a scripted execute stage that resolves branches and sends
 redirects and updates. Every packet is checked against memory and the true
-control flow. The bench prints these figures:
+control flow.
+
+The bench's AXI memory answers in the windows below, and the reference model
+and the program generator use the same map. Image files index the words in
+the table's order. Every other address is a decode hole that answers DECERR.
+Code in the high window sets every address bit from 21 to 31, and each page
+holds lines whose tags differ from high window lines in one of those bits.
+
+============================ ======================== =========================
+window                       addresses                image words
+============================ ======================== =========================
+low                          0000_0000 to 001F_FFFF   0x00000 to 0x3FFFF
+high                         FFE0_0000 to FFFF_FFFF   0x40000 to 0x7FFFF
+page k (k = 21 to 31)        FFE0_0000 with bit k     0x80000 + 0x200 (k - 21),
+                             cleared, first 4 KB      512 words each
+============================ ======================== =========================
+
+The bench prints these figures:
 
 =============================== ===============================================
 figure                          meaning
@@ -938,15 +955,19 @@ run         findings         what it drives and checks
 workload    R7               sustained program with loops, calls and misses,
                              which measures the figures, then a WFI window
                              whose activity gives the idle ratio
-sequential                   straight-line code over hits and misses
+sequential                   straight-line code over hits and misses, in
+                             the low and the high window, with redirect
+                             probes in both
 stalls      R1               random `dec_ready` stalls over taken branches,
                              stale replays and misses
 loops       R2               a loop with an if/else whose arms alternate, run
                              with the filter on and off, identical streams and
-                             no extra redirects
+                             no extra redirects, and a filtered loop in the
+                             high window
 calls       R3, R4           calls from alternating sites with no stale replay
-                             after training, and the four-way fetch count
-                             falling to zero in a loop that is never filtered
+                             after training, the four-way fetch count
+                             falling to zero in a loop that is never filtered,
+                             and calls and returns between the windows
 pointers    R5, R13          a refill of the pointed-to way with a pointer
                              write pending, and the stale-pointer penalty
 errors      R8               SLVERR and DECERR on each beat alone and on both
@@ -963,8 +984,10 @@ resets      R6, R10, A2, A3  each reset alone in mid-traffic, after odd and
 wfi         R7               every ring command and `dec_ready` pulses during
                              WFI, then wake-up at a redirect
 alias       A1, A2           a BTB entry that aliases the inside of a 32-bit
-                             instruction, the clear update, and a packet taken
-                             in the redirect's own cycle
+                             instruction, the clear update, a packet taken
+                             in the redirect's own cycle, and for each of
+                             address bits 21 to 31 two resident lines of one
+                             set whose tags differ in that bit alone
 ring                         frames for this node and others, every command,
                              busy status and each configuration bit
 =========== ================ ===================================================

@@ -15,7 +15,6 @@ HISTORY_MASK = 0x1FF
 RAS_ENTRIES = 8
 LOOP_PACKETS = 64
 WRITE_WAIT_LIMIT = 16
-MEMORY_BYTES = 0x200000
 
 CONDITIONAL, JUMP, CALL, RETURN = range(4)
 
@@ -27,6 +26,38 @@ class ModelError(Exception):
 
 
 # PROGRAM IMAGES
+# The bench's memory answers in the lowest and the highest 2 MB, and in the
+# first 4 KB of the high window with any one of address bits 21 to 31 cleared.
+# Image files index its words in that order.
+WINDOW_WORDS = 1 << 18
+PAGE_WORDS = 1 << 9
+IMAGE_WORDS = 2 * WINDOW_WORDS + 11 * PAGE_WORDS
+
+
+def image_index(address):
+    """The image word that holds a byte address, None in the decode hole."""
+    upper = address >> 21
+    if upper == 0:
+        return (address >> 3) % WINDOW_WORDS
+    if upper == 0x7FF:
+        return WINDOW_WORDS + (address >> 3) % WINDOW_WORDS
+    cleared = ~upper & 0x7FF
+    if (address >> 12) & 0x1FF == 0 and upper >> 11 == 0 and cleared & (cleared - 1) == 0:
+        return 2 * WINDOW_WORDS + (cleared.bit_length() - 1) * PAGE_WORDS + (address >> 3) % PAGE_WORDS
+    return None
+
+
+def image_address(index):
+    """The byte address of an image word."""
+    if not 0 <= index < IMAGE_WORDS:
+        return None
+    if index < WINDOW_WORDS:
+        return index << 3
+    if index < 2 * WINDOW_WORDS:
+        return 0xFFE00000 | (index - WINDOW_WORDS) << 3
+    page, word = divmod(index - 2 * WINDOW_WORDS, PAGE_WORDS)
+    return (0xFFE00000 ^ 1 << (21 + page)) | word << 3
+
 
 class Memory:
     def __init__(self, words=None):
@@ -48,14 +79,14 @@ class Memory:
                     value = int(token.replace("_", ""), 16)
                 except ValueError:
                     raise ModelError(f"{path}:{number}: cannot read '{token}'") from None
-                if address * 8 >= MEMORY_BYTES or value >> 64:
+                if image_address(address) is None or value >> 64:
                     raise ModelError(f"{path}:{number}: word {address:#x} = {token} is out of range")
-                words[address] = value
+                words[image_address(address) >> 3] = value
                 address += 1
         return cls(words)
 
     def word(self, address):
-        if not 0 <= address < MEMORY_BYTES:
+        if not 0 <= address < 1 << 32 or image_index(address) is None:
             return 0
         return self.words.get(address >> 3, 0)
 

@@ -476,3 +476,22 @@ def test_miss_during_an_open_burst_fetches_again_after_it():
     model = ifu.FetchUnit(ifu.Memory(program.words()), program.trace("end"), miss_latency=15, log=log).run()
     assert [address >> 4 for _, address in model.burst_log][:3] == [0x100, 0x101, 0x200]
     assert [event for _, event in log].count("M 00002000") == 2
+
+
+def test_image_map_windows_and_hole(tmp_path):
+    answering = [0x0, 0x1FFFF8, 0xFFE00000, 0xFFFFFFF8, 0xFFC00400, 0x7FE00FF8]
+    for address in answering:
+        assert ifu.image_address(ifu.image_index(address)) == address
+    for address in [0x00200000, 0x7FDFFFF8, 0xFFC01000, 0xFCE00000, 0x3FE00000]:
+        assert ifu.image_index(address) is None
+    indexes = [ifu.image_index(address) for address in answering]
+    assert len(set(indexes)) == len(indexes) and max(indexes) < ifu.IMAGE_WORDS
+
+    path = tmp_path / "high.mem"
+    path.write_text("@%x\n0123456789abcdef\n@%x\n1\n" % (ifu.WINDOW_WORDS, ifu.IMAGE_WORDS - 1))
+    memory = ifu.Memory.from_readmemh(path)
+    assert memory.word(0xFFE00000) == 0x0123456789ABCDEF
+    assert memory.word(0x7FE00FF8) == 1
+    path.write_text("@%x\n1\n" % ifu.IMAGE_WORDS)
+    with pytest.raises(ifu.ModelError):
+        ifu.Memory.from_readmemh(path)

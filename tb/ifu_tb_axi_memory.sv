@@ -1,5 +1,7 @@
 `timescale 1ns / 1ps
-module ifu_tb_axi_memory (
+module ifu_tb_axi_memory
+  import ifu_tb_memory_map::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        axi_arvalid,
@@ -15,7 +17,6 @@ module ifu_tb_axi_memory (
   output logic        axi_rlast
 );
 
-  localparam int WORDS = 1 << 18;
   localparam int INJECTIONS = 16;
   localparam logic [1:0] OKAY = 2'd0;
   localparam logic [1:0] DECERR = 2'd3;
@@ -95,15 +96,12 @@ module ifu_tb_axi_memory (
     fail("too many injections");
   endfunction
 
-  // nothing answers beyond the program memory
   function automatic logic [1:0] region_response(logic [31:0] address);
-    return address >= 32'h0020_0000 ? DECERR : OKAY;
+    return answers(address) ? OKAY : DECERR;
   endfunction
 
   function automatic int beat_word(int beat);
-    logic [31:0] address;
-    address = beat == 0 ? burst_address : burst_address ^ 32'h8;
-    return int'(address[20:3]);
+    return word_index(beat == 0 ? burst_address : burst_address ^ 32'h8);
   endfunction
 
   // ADDRESS CHANNEL
@@ -153,7 +151,8 @@ module ifu_tb_axi_memory (
 
       // DATA CHANNEL
       if (axi_rvalid && axi_rready) begin
-        last_error[beat_word(beats_done)] = axi_rresp != OKAY;
+        if (beat_word(beats_done) >= 0)
+          last_error[beat_word(beats_done)] = axi_rresp != OKAY;
         if (axi_rresp != OKAY)
           error_beats <= error_beats + 1;
         rvalid_drive <= 1'b0;

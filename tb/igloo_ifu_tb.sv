@@ -238,7 +238,7 @@ module igloo_ifu_tb;
 
   function automatic logic [15:0] halfword_at(logic [31:0] address);
     logic [63:0] word;
-    word = u_memory.memory[address[20:3]];
+    word = u_memory.memory[ifu_tb_memory_map::word_index(address)];
     return word[16 * address[2:1] +: 16];
   endfunction
 
@@ -284,6 +284,8 @@ module igloo_ifu_tb;
   logic [31:0] ready_region_high = '0;
   logic [31:0] probe_low = '1;             // redirect probes while executing here
   logic [31:0] probe_high = '0;
+  logic [31:0] probe_far_low = '1;         // and here
+  logic [31:0] probe_far_high = '0;
   int          probe_interval = 40;
   int          probe_next = 0;
   bit          no_prediction = 0;          // predict enable is off
@@ -335,8 +337,8 @@ module igloo_ifu_tb;
 
   // cache contents: a line can only be delivered after a burst of the current generation
   int          generation = 1;
-  int          line_generation [1 << 17];
-  int          line_bursts [1 << 17];
+  int          line_generation [ifu_tb_memory_map::LINES];
+  int          line_bursts [ifu_tb_memory_map::LINES];
   bit          error_line_open = 0;
   logic [31:0] error_line;
 
@@ -605,9 +607,11 @@ module igloo_ifu_tb;
     logic [31:0] address;
     logic [31:0] target;
     int line;
+    int word;
     address = {dec_pc, 1'b0};
     target = {dec_pred_target, 1'b0};
-    line = int'(address[20:4]);
+    word = ifu_tb_memory_map::word_index(address);
+    line = ifu_tb_memory_map::line_index(address);
 
     if (stream_valid && address != stream_pc)
       fail($sformatf("packet at %h, the fetch stream continues at %h", address, stream_pc));
@@ -620,19 +624,21 @@ module igloo_ifu_tb;
     // BTB writes queued when a walk starts, or presented during it, are dropped
     if (dec_pred_taken && btb_written[address[10:3]] < walk_started)
       fail($sformatf("packet at %h predicted taken from a BTB entry that a walk has cleared", address));
-    if (address >= 32'h0020_0000)
+    if (word < 0) begin
       fail($sformatf("packet outside the program memory at %h", address));
+      return;
+    end
     if (line_generation[line] != generation)
       fail($sformatf("packet at %h delivered without a burst since the last invalidate or reset", address));
     if (dec_fault) begin
       fault_packets++;
-      if (!u_memory.last_error[address[20:3]])
+      if (!u_memory.last_error[word])
         fail($sformatf("dec_fault at %h, whose beat was answered OKAY", address));
     end else begin
-      if (u_memory.last_error[address[20:3]])
+      if (u_memory.last_error[word])
         fail($sformatf("packet at %h without dec_fault, whose beat was an error", address));
-      if (dec_data !== u_memory.memory[address[20:3]])
-        fail($sformatf("data at %h is %h, memory holds %h", address, dec_data, u_memory.memory[address[20:3]]));
+      if (dec_data !== u_memory.memory[word])
+        fail($sformatf("data at %h is %h, memory holds %h", address, dec_data, u_memory.memory[word]));
     end
 
     stream_valid = 1;
@@ -769,8 +775,10 @@ module igloo_ifu_tb;
       bursts_seen++;
       if (error_line_open && axi_araddr[31:4] == error_line[31:4])
         fail($sformatf("line %h fetched again before a redirect after an error", error_line));
-      line_generation[axi_araddr[20:4]] = generation;
-      line_bursts[axi_araddr[20:4]]++;
+      if (ifu_tb_memory_map::answers(axi_araddr)) begin
+        line_generation[ifu_tb_memory_map::line_index(axi_araddr)] = generation;
+        line_bursts[ifu_tb_memory_map::line_index(axi_araddr)]++;
+      end
     end
     if (axi_rvalid && axi_rready && axi_rresp != 2'd0) begin
       error_line_open = 1;
@@ -939,8 +947,8 @@ module igloo_ifu_tb;
       end
 
       // redirect probes over a hit region
-      if (!drive_redirect && !drop_packets && true_pc >= probe_low && true_pc < probe_high
-          && executed_halfwords >= probe_next && !awaiting) begin
+      if (!drive_redirect && !drop_packets && executed_halfwords >= probe_next && !awaiting
+          && (true_pc >= probe_low && true_pc < probe_high || true_pc >= probe_far_low && true_pc < probe_far_high)) begin
         probe_next = executed_halfwords + probe_interval;
         resync();
       end
@@ -1225,7 +1233,7 @@ module igloo_ifu_tb;
   endtask
 
   initial begin
-    for (int i = 0; i < (1 << 17); i++) begin
+    for (int i = 0; i < ifu_tb_memory_map::LINES; i++) begin
       line_generation[i] = 0;
       line_bursts[i] = 0;
     end
@@ -1274,6 +1282,8 @@ module igloo_ifu_tb;
     seq_last = 32'h0001_07c0;
     probe_low = 32'h0002_0000;
     probe_high = 32'h0002_0200;
+    probe_far_low = 32'hfff2_0000;
+    probe_far_high = 32'hfff2_0200;
     probe_interval = 40;
     wait_done();
     if (seq_rate < 0)
@@ -1305,7 +1315,7 @@ module igloo_ifu_tb;
     logic [31:0] counts [8];
     write_config(word);
     core_reset(4, 1, 1);
-    for (int i = 0; i < (1 << 17); i++)
+    for (int i = 0; i < ifu_tb_memory_map::LINES; i++)
       line_bursts[i] = 0;
     while (awaiting || blocked)
       @(negedge clk);
@@ -1321,7 +1331,7 @@ module igloo_ifu_tb;
 
     // every line stays where it was filled, so none is fetched twice
     refetched = 0;
-    for (int i = 0; i < (1 << 17); i++)
+    for (int i = 0; i < ifu_tb_memory_map::LINES; i++)
       if (line_bursts[i] > 1)
         refetched++;
     if (refetched != 0)
@@ -1519,7 +1529,7 @@ module igloo_ifu_tb;
     wait_done();
     foreach (open_lines[i]) begin
       line = open_lines[i];
-      if (line_bursts[line[20:4]] > 1)
+      if (line_bursts[ifu_tb_memory_map::line_index(line)] > 1)
         refetched++;
     end
     $display("invalidate: %0d invalidates, %0d fences, %0d of %0d lines open at an invalidate fetched again",
