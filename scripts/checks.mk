@@ -208,3 +208,14 @@ slew-window:
 slew-window-fault:
 	scripts/expect_failure.sh "SLEW WINDOW FAIL" "FAIL: database .* is missing" \
 	  $(MAKE) --no-print-directory slew-window SLEW_ODB=$(CHECKS_BUILD)/slew-fault/5_route.odb CHECKS_BUILD=$(CHECKS_BUILD)/slew-fault
+
+# ADDRESS REACH
+# Address bits 1 to 31 of the fetch address registers that never toggle over
+# every bench run, from toggle coverage. Run by hand, outside CI.
+.PHONY: address-reach
+
+BUILD_REACH ?= build/reach
+REACH_REGISTERS ?= scripts/address_reach_registers.txt
+
+address-reach:
+	scripts/address_reach.sh $(BUILD_REACH) $(REACH_REGISTERS)

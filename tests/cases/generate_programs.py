@@ -442,24 +442,23 @@ def loops():
     # 0 to 3. The body crosses 0x8000, so that the targets differ in their
     # upper bits, and its later lines share sets with earlier code and sit in
     # other ways than the loop start.
-    def chain_body(name, count):
+    program.org(0x00007F80)
+    program.label("table")
+    def table_body():
         program.filler(8)
-        for index in range(count):
-            label = "%s_%d" % (name, index)
+        for index in range(46):
+            name = "table_%d" % index
             packet = program.pc
             slot = (index + index // 12) % 4
             compressed = slot == 0 or index % 2 == 0
             program.filler(2 * slot if compressed else 2 * slot - 2, compressed_share=1.0)
             if index % 3 == 2:
-                program.jump(label, compressed=compressed)
+                program.jump(name, compressed=compressed)
             else:
-                program.cond(label, itertools.repeat(True), compressed=compressed)
+                program.cond(name, itertools.repeat(True), compressed=compressed)
             program.pad_to(packet + 8)
-            program.label(label)
-
-    program.org(0x00007F80)
-    program.label("table")
-    program.loop(16, lambda: chain_body("table", 46))
+            program.label(name)
+    program.loop(16, table_body)
     program.ret()
 
     # A loop across 0x6600 with a branch out of the body every fourth pass.
@@ -481,14 +480,29 @@ def loops():
     program.loop(24, boundary_body)
     program.ret()
 
-    # The same chain with forty-seven taken branches in the high window. With
-    # the loop branch they fill every entry of a table of 48 with a target
-    # whose address bits 21 to 31 are set. No other loop here uses its sets or
-    # BTB indexes.
-    program.org(0xFFF00A10)
-    program.label("high")
-    program.loop(12, lambda: chain_body("high", 47))
-    program.ret()
+    # Two loops of forty-seven taken branches in the high window, each
+    # branch from the last halfword of its packet to the last halfword of the
+    # next one. With the loop branch each fills every entry of a table of 48
+    # with targets whose address bits 1, 2 and 13 to 31 are set, which the
+    # loops above leave clear, and with bits 9 to 12 and 14 set in one and
+    # clear in the other. No other loop here uses their sets or BTB indexes.
+    def high_body(name):
+        program.filler(14)
+        for index in range(47):
+            label = "%s_%d" % (name, index)
+            packet = program.pc & ~7
+            if index % 3 == 2:
+                program.jump(label, compressed=True)
+            else:
+                program.cond(label, itertools.repeat(True), compressed=True)
+            program.pad_to(packet + 14)
+            program.label(label)
+
+    for name, top in (("high", 0xFFFFA420), ("higher", 0xFFFFFA1E)):
+        program.org(top)
+        program.label(name)
+        program.loop(12, lambda: high_body(name))
+        program.ret()
 
     program.org(0x00004000)
     program.label("start")
@@ -500,6 +514,7 @@ def loops():
     program.call("table")
     program.call("boundary")
     program.icall(itertools.repeat("high"))
+    program.icall(itertools.repeat("higher"))
     program.label("end")
     program.filler(32)
     return program.write("start", "end")
@@ -845,9 +860,28 @@ def alias():
         pairs += [first, first ^ 1 << bit] * 2
     program.label("pairs")
     program.filler(4)
-    program.ijump(pairs + ["end"])
+    program.ijump(pairs + ["ladder"])
     program.label("end")
     program.filler(32)
+
+    # Sixteen nested calls, twice. Each return stack entry takes a low window
+    # return address and then its complement in the high window, so that
+    # every address bit of every entry rises and falls.
+    returns = [0x000A5554 + 0x2468 * index for index in range(8)]
+    returns += [0xFFFFFFFE ^ address for address in returns]
+    program.org(returns[0] - 4)
+    program.label("ladder")
+    program.loop(2, lambda: program.icall(itertools.repeat("rung_1")))
+    program.jump("end")
+    for index in range(1, 16):
+        program.org(returns[index] - 4)
+        program.label("rung_%d" % index)
+        program.icall(itertools.repeat("rung_%d" % (index + 1) if index < 15 else "ladder_leaf"))
+        program.ret()
+    program.org(0x000A0000)
+    program.label("ladder_leaf")
+    program.filler(4)
+    program.ret()
 
     for address in sorted(set(pairs)):
         program.org(address)
