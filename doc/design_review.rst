@@ -225,8 +225,10 @@ the square derivative's floorplan section before its first placement.
        0.5% and the die to within a site.
      - floorplan check on `igloo_ifu_square`
 
-Two risks came without a failing case. The ECO's 0.8 ns transition limit
-touches every base net between 0.8 and 1.2 ns, so that share is counted at the
-first routed run and the base slew margin is set from it. The idle ratio and
-the hold-buffer share are estimates until the first clock-tree run measures
-them. Neither has been measured yet.
+Two risks came without a failing case, and both have since been measured.
+The ECO's 0.8 ns transition limit touches every base net between 0.8 and
+1.2 ns. The first routed run (full1) counted 124 such nets (0.29%), and on
+the final base database of release run full8 the slew window holds 8 of
+48,038 nets (0.02%). The same run gives an idle ratio of 3.77% for the base
+(typical corner, so an estimate) and 3,060 hold buffers, 5.49% of the cell
+area, against the bars of 15% and 8%.

@@ -992,8 +992,54 @@ ring                         frames for this node and others, every command,
                              busy status and each configuration bit
 =========== ================ ===================================================
 
-All runs together stay under 40 seconds. Our own scripts cover what sign-off
-does not measure:
+All runs together stay under 40 seconds.
+
+Address reach
+~~~~~~~~~~~~~
+
+`make address-reach` builds the bench with Verilator's toggle coverage, runs
+all twelve runs and lists, for each register that carries a fetch address,
+the bits of 1 to 31 that never both rose and fell. It runs outside CI, in
+about a minute. At commit 077f95f, 71 of the 87 registers (an array counts by
+element) toggle every bit that they hold:
+
+====== ============== ====== ===================================================
+bits   never toggled  reason register
+====== ============== ====== ===================================================
+31:1   none                  BTB target field at the RAM, in the write queue,
+                             the F2 capture and the forwarded entry
+31:1   none                  return stack entries 0 to 7 and top
+31:1   none                  F0 address, held, replay and port hold addresses,
+                             F1 and F2 PCs
+31:3   none                  sequential next packet in F1 and F2
+31:1   none                  packet PC at decode (queue head)
+31:1   none                  execute redirect address
+31:3   none           (1)    refill address (`axi_araddr`)
+31:12  none                  tag ways' write and read data, tag compare entries
+                             and F2 tag
+31:1   none                  BTT targets, the other 32 entries
+31:1   4              (2)    BTT targets, entries 7, 11, 19, 23, 27, 35, 39, 43
+31:1   4, 6           (2)    BTT targets, entries 15 and 31
+31:1   6              (2)    BTT targets, entries 16, 17, 32, 33 and 47
+31:1   8              (2)    BTT target, entry 14
+====== ============== ====== ===================================================
+
+(1) Bits 2 to 0 of `axi_araddr` are tied to zero.
+
+(2) Entry n holds the target of the nth taken branch of every filtered loop.
+The bench's loops place their branches one packet apart, from loop tops of
+few phases, so in these entries the bit has the same value in every loop.
+Three attempts raised the reach: a filtered loop in the high window (55 of
+87 registers short), branches from the last halfword of each packet with
+nested calls whose return addresses pair low values with their high window
+complements (35 short), and a second loop with other middle bits (16
+short). A loop with another packet phase in every entry is not written.
+
+Verilator counts toggles wrongly on signals wider than 64 bits and sums the
+instances of a module, so the queue head is read on its 31-bit PC wire and
+the tag ways on the core's per-way arrays. The script refuses a wider signal.
+
+Our own scripts cover what sign-off does not measure:
 
 - a scan shift simulation through every chain,
 - a short four-state simulation in Icarus in which no control output is
@@ -1021,7 +1067,10 @@ revisions' release sign-offs pass every check, the mutant bar included (26 of
 after a bench fix, so a single clean run with the fixed bench is still to
 come.
 
-The square derivative's first layout (run square1) placed and routed with
-its floorplan, but its sign-off fails on setup and transition at the data
-ways' write-data pins, on clock slew and port skew in the tag compare's
-trees and on one antenna. It is not signed off, and release 1.2 waits for it.
+Release 1.2 (run full8) signed off the base, the ECO revision and the square
+derivative from one `make signoff` on a clean checkout. The bench then had
+no code above 2 MB, so no address register was shown to carry bits 21 to
+31, and mutant 35 (an upper target bit of one BTT entry) survived the
+derivative's draw. The high window, the programs above and the address
+reach table answer that, and release 1.3 repeats the release run with the
+extended bench on unchanged flow inputs.

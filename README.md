@@ -128,10 +128,14 @@ clock slew 102.7 ps at typical, and port skew 0.450 ns at slow (0.5 ns
 allowed), with LVS, DRC with the kit's main rules, antennas, IR drop
 (0.056%), power (60.0 mW at typical, estimate), gate-level simulation,
 equivalence, the mutant bar (26 of 30) and the record (23 of 23 figures
-against runs/signoff.csv) passing. The record's rows were written from the
-third attempt's closure database (commit 37d32b2), whose figures the final
-one matches within the record's 2%; they were not written again from
-full8's. On the final database the project's checks pass: scan shift
+against runs/signoff.csv) passing. The derivative's record rows have since
+been written again from that final closure database (MD5
+2a13d3d19ced4d62d75b5690722c7add), by `signoff run
+signoff/igloo_ifu_square.toml --record` in a run of its own, which ended
+SIGNOFF PASS (29 checks). It started at commit 001feb5, and the loops and
+alias programs changed to 077f95f's while it ran, which moves none of the
+recorded figures (the bench's come from the workload, calls and pointers
+runs). On the final database the project's checks pass: scan shift
 through all eight chains, the reset X check, utilization with the
 hold-buffer share, the idle ratio and the slew window, each also failing on
 its bad input.
@@ -207,6 +211,7 @@ The test command is `make test`, which CI runs.
 | `make signoff-extra-drc` | the kit's extra DRC rules on a revision's GDS (`EXTRA_DRC_VARIANT=closure` or `eco`) |
 | `make gds-compare GDS_B=FILE` | a GDS against the base's final one (or `GDS_A`), shape by shape; `make gds-compare-fault` must fail on the base against the ECO |
 | `make project-checks` | scan shift through every chain, the reset check, utilization and hold-buffer share, the idle ratio and the slew window, each also on a bad input |
+| `make address-reach` | the bench with toggle coverage over all twelve runs, and for each fetch address register the bits of 1 to 31 that never rose and fell (outside CI, about a minute) |
 | `make clock-report` | insertion delay and skew by clock group, and hold buffers on macro inputs |
 | `python3 model/ifu_model.py tests/cases/NAME` | the reference model on one of the bench's programs |
 
@@ -226,24 +231,21 @@ The test command is `make test`, which CI runs.
 
 ## Open items
 
-No sign-off item is open: signoff/pending is empty, and release 1.2's run
-passed every configuration under the release bars. What remains:
+No sign-off item is open: signoff/pending is empty. What remains:
 
-- The square derivative's record rows in runs/signoff.csv were written from
-  its third attempt's closure database (commit 37d32b2), not from the final
-  one; full8's figures lie within the record's 2% of them (setup +0.076 ns
-  against +0.101 ns). Writing them again from the final database is left to
-  the next change that moves them.
-- Mutant 35 has no test. In full8 the derivative's sign-off drew it where
-  the base's drew 34, and it survived: bit 27 of a loop filter entry's
-  target stuck at 0 where the entry is placed. The bench's memory answers
-  with DECERR from 2 MB up, so no bench program has a branch target with
-  address bit 27 set. A program with a loop at such an address, with the
-  memory model answering there, is still to be written; the bar held (26 of
-  30, 20 of 20 in control logic).
-- The mutant bar is met with no margin: 26 of 30 against 26. Which mutants
-  are drawn depends on the equivalence proofs, which decide mutant 10 in
-  some runs and not in others, and every draw so far leaves four survivors.
+- Release 1.3, one `make signoff` with the release bars on a clean checkout
+  with the extended bench, is still to be run.
+- The mutant bar is met with little or no margin: 26 or 27 of 30 against
+  26. Which mutants are drawn depends on the equivalence proofs, which
+  decide mutants 10 and 34 in some runs and not in others. With the extended
+  bench the base's draw left survivors 11, 15, 30 and 34 in one run (26 of
+  30) and 11, 15 and 30 in another, where 34 was proved equivalent and 35,
+  drawn in its place, was caught (27 of 30). The derivative's draw gave 27.
+- Sixteen of the 87 fetch address registers that the address reach
+  measurement lists keep one or two of bits 4, 6 and 8 untoggled, each in
+  single BTT entries (the plan's address reach table gives them and the
+  reason). Every other register toggles every address bit it holds, bits 21
+  to 31 included.
 
 ## Known weaknesses
 
@@ -289,18 +291,25 @@ passed every configuration under the release bars. What remains:
   stopped the resizer's global-route estimates. In eco4 setup at slow read
   +0.032 ns before routing and +0.043 ns after, so the estimate was
   pessimistic there; it is not calibrated further.
-- Four mutants survive the bench, and each changes no port behaviour that
-  the specification fixes: an inverted test enable of the fetch clock gate
-  (11), which keeps the fetch clock running in WFI and costs only power; lost
-  resets of `wfi_level` (15), which the invalidate request that every core
-  reset leaves overrides, and of the BTT valid bits (30), which the first
-  clock edge inside reset clears while the gate is forced on; and
+- Up to four mutants survive the bench, and each changes no port behaviour
+  that the specification fixes: an inverted test enable of the fetch clock
+  gate (11), which keeps the fetch clock running in WFI and costs only
+  power; lost resets of `wfi_level` (15), which the invalidate request that
+  every core reset leaves overrides, and of the BTT valid bits (30), which
+  the first clock edge inside reset clears while the gate is forced on; and
   `!f2_valid` ignored in `quiescent` (34), since a valid F2 in WFI always
-  has F1 or the held address valid as well. Mutant 10 (the BTB's slot index
-  without reset) is proved equivalent in some runs and survives in others
-  when the proof does not finish, and then 34 is not drawn. Mutant 35 (an
-  upper target bit of a loop filter entry) survived the one draw that held
-  it (open items).
+  has F1 or the held address valid as well. Mutants 10 (the BTB's slot index
+  without reset) and 34 are proved equivalent in some runs and survive in
+  others when the proof does not finish. Mutant 35 (bit 27 of BTT entry 34's
+  target stuck at 0 where the entry is placed) is caught by the loops run,
+  whose redirect count reads 264 against the model's 261 at the end of its
+  first pass.
+- The bench's memory answers in the lowest and the highest 2 MB and in
+  eleven 4 KB pages of tags one upper bit away from the high window (the
+  plan's verification section gives the map). The address reach figures come
+  from Verilator's toggle coverage, which miscounts signals wider than 64
+  bits and sums a module's instances, so the measurement reads narrower
+  wires and per-way arrays, and refuses a wider signal.
 - The configuration window after a ring reset is resolved to one edge only
   because the bench holds decode until the sending edge and lags execute by
   eight cycles, so that a packet crosses decode in every cycle around it.
