@@ -332,27 +332,18 @@ def workload():
 
 def sequential():
     program = Program("sequential", 2)
-    program.org(0x00010000)
-    program.label("body")
-    program.jump_loop(5, lambda: program.filler(0x800 - 8), "body")
-    program.ret()
+    # Straight code and a loop for the redirect probes, in each window. The
+    # high window's pair is entered and left by indirect calls.
+    for prefix, base, passes in (("", 0x00010000, 5), ("high_", 0xFFF10000, 3)):
+        program.org(base)
+        program.label(prefix + "body")
+        program.jump_loop(passes, lambda: program.filler(0x800 - 8), prefix + "body")
+        program.ret()
 
-    # redirect probes run over this loop
-    program.org(0x00020000)
-    program.label("probe")
-    program.loop(8, lambda: program.filler(0x200 - 4))
-    program.ret()
-
-    # the same two in the high window, entered and left by indirect calls
-    program.org(0xFFF10000)
-    program.label("high_body")
-    program.jump_loop(3, lambda: program.filler(0x800 - 8), "high_body")
-    program.ret()
-
-    program.org(0xFFF20000)
-    program.label("high_probe")
-    program.loop(8, lambda: program.filler(0x200 - 4))
-    program.ret()
+        program.org(base + 0x10000)
+        program.label(prefix + "probe")
+        program.loop(8, lambda: program.filler(0x200 - 4))
+        program.ret()
 
     program.org(0x00002000)
     program.label("start")
@@ -483,9 +474,9 @@ def loops():
     # Two loops of forty-seven taken branches in the high window, each
     # branch from the last halfword of its packet to the last halfword of the
     # next one. With the loop branch each fills every entry of a table of 48
-    # with targets whose address bits 1, 2 and 13 to 31 are set, which the
-    # loops above leave clear, and with bits 9 to 12 and 14 set in one and
-    # clear in the other. No other loop here uses their sets or BTB indexes.
+    # with targets whose address bits 1, 2, 13 and 15 to 31 are set, which
+    # the loops above leave clear, and with bits 9 to 12 and 14 set in one
+    # and clear in the other. No other loop here uses their sets or BTB indexes.
     def high_body(name):
         program.filler(14)
         for index in range(47):
