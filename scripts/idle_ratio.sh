@@ -46,11 +46,18 @@ for window in sequential wfi; do
     from=$wfi_start
     to=$wfi_end
   fi
-  rm -f "$work/$window.vcd"
+  rm -f "$work/$window.vcd" "$work/$window.dump.vcd"
   "$bench" +test=workload +period_ns=8.333 +activity_from_ns="$from" +activity_to_ns="$to" \
-    +activity_file="$work/$window.vcd" >"$work/$window.log" 2>&1
-  grep -q "^ACTIVITY WINDOW" "$work/$window.log" && [ -s "$work/$window.vcd" ] \
+    +activity_file="$work/$window.dump.vcd" >"$work/$window.log" 2>&1
+  grep -q "^ACTIVITY WINDOW" "$work/$window.log" && [ -s "$work/$window.dump.vcd" ] \
     || fail "no activity was dumped for the $window window ($work/$window.log)"
+
+  # OpenSTA's VCD reader takes an identifier that begins with '#' for a time
+  # stamp, and so stops (stoll) on a real value change with such an
+  # identifier. Reals belong to the bench alone, so they are dropped.
+  awk '!/^[ \t]*\$var real / && !/^r/' "$work/$window.dump.vcd" >"$work/$window.vcd" \
+    && [ -s "$work/$window.vcd" ] || fail "the $window window's dump could not be filtered"
+  rm -f "$work/$window.dump.vcd"
 done
 
 # POWER
