@@ -1072,5 +1072,9 @@ derivative from one `make signoff` on a clean checkout. The bench then had
 no code above 2 MB, so no address register was shown to carry bits 21 to
 31, and mutant 35 (an upper target bit of one BTT entry) survived the
 derivative's draw. The high window, the programs above and the address
-reach table answer that, and release 1.3 repeats the release run with the
-extended bench on unchanged flow inputs.
+reach table answer that. Release 1.3 (run full9) repeated the release run
+with the extended bench on unchanged flow inputs, rebuilt every database
+equal to full8's and signed off all three configurations. Its project
+checks passed in a second invocation, after the idle-ratio check was made
+to drop the bench's real variables, which the power tool's VCD reader
+could not read in the derivative's dump.

@@ -20,8 +20,25 @@ them, and the next-fetch logic in the central band.
 
 ## Status
 
-**Release 1.2** is the commit whose README first carries this paragraph. It
-is **signed off** on all three configurations by one command: run full8
+**Release 1.3** is the commit whose README first carries this paragraph. It
+is **signed off** on all three configurations. Run full9 (runs/full9.rst)
+was `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` on a clean checkout
+of commit 57b0f87, beside the lock, in an empty build folder. In 2 hours 34
+minutes it built every database identical by MD5 to full8's and ended
+SIGNOFF PASS for the base (30 checks passed), the ECO revision (31) and the
+square derivative (30). Every project check passed except the derivative's
+idle ratio and its fault run, which stopped in the power tool's VCD reader
+on a bench variable (a real whose identifier begins with '#'). The check
+now drops the bench's reals from its dumps (commit c3d1141), and a second
+`make signoff` in the same checkout rebuilt nothing and passed all three
+release sign-offs and every project check (base idle ratio 3.77%,
+derivative 3.51%, as in full8). Since release 1.2 the bench has a high
+address window, which the programs use to fetch, branch, call, loop and
+compare tags with address bits 21 to 31 set, so mutant 35 is now caught.
+Later commits change documents only.
+
+**Release 1.2** was the commit whose README first carried the next
+paragraph. It is **signed off** on all three configurations by one command: run full8
 (runs/full8.rst) was `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` on a
 clean checkout of commit 4a0ce5c, beside the lock, in an empty build folder,
 and it ended SIGNOFF PASS for the base (30 checks passed), the ECO revision
@@ -154,14 +171,16 @@ results hold for the release.
 ## Targets and results
 
 The base and ECO columns come from run full6 (commits 2959f73 and 7f901b5)
-and its release sign-offs; runs full7 (commit d3fccfc) and full8 (commit
-4a0ce5c) rebuilt the same databases by MD5, and full8's release sign-offs
-gave the same figures. Those databases equal runs full5's, closure4's
+and its release sign-offs; runs full7 (commit d3fccfc), full8 (commit
+4a0ce5c) and full9 (commits 57b0f87 and c3d1141) rebuilt the same databases
+by MD5, and the release sign-offs of full8 and full9 gave the same
+figures. Those databases equal runs full5's, closure4's
 (base) and eco4's (ECO), whose records give the figures that sign-off does
 not print, such as the clock insertion and the ECO's touched cells. The
 square derivative's column comes from release run full8 (commit 4a0ce5c),
-its release sign-off and its project checks. runs/signoff.csv holds the
-recorded figures, which every sign-off of full8 matched. Bench figures come
+its release sign-off and its project checks, and full9 gave the same
+figures on the same databases. runs/signoff.csv holds the recorded figures,
+which every sign-off of full9 matched. Bench figures come
 from the frozen RTL (commit 0123e50) and hold on every configuration's
 netlist.
 
@@ -185,7 +204,7 @@ netlist.
 | idle power | at most 15% of full load | 3.77% (1.94 mW in WFI against 51.6 mW on sequential hits, typical corner, extracted parasitics) | 3.76% (1.94 mW against 51.7 mW) | 3.51% (1.87 mW against 53.2 mW, typical corner, as for the base) |
 | hold buffers | under 8% of cell area | 3,060, 5.49% | 3,061, 5.47% | 2,937, 5.26% |
 | scan | full scan, one chain group per clock | 8 chains shift on the final netlist (7 on `clk`, 1 on `ring_clk`) | 8 chains shift on the ECO netlist | 8 chains shift on the final netlist |
-| mutants | 26 of 30 (85%), 14 of 20 in control | 26 of 30, 20 of 20 in control | 26 of 30, 20 of 20 in control | 26 of 30, 20 of 20 in control |
+| mutants | 26 of 30 (85%), 14 of 20 in control | 26 and 27 of 30 in full9's two invocations, 20 of 20 in control | 27 and 26 of 30, 20 of 20 | 27 of 30 in both, 20 of 20 |
 | coverage | 90% of lines and branches | 99.6% of lines, 99.2% of branches | the same | the same |
 
 ## Using the repository
@@ -233,14 +252,17 @@ The test command is `make test`, which CI runs.
 
 No sign-off item is open: signoff/pending is empty. What remains:
 
-- Release 1.3, one `make signoff` with the release bars on a clean checkout
-  with the extended bench, is still to be run.
+- Release 1.3's project checks passed in a second invocation in the
+  checkout of run full9, after the fix to the idle-ratio check. A single
+  clean run with the fixed check is still to come. Its sign-offs and
+  databases do not depend on that script.
 - The mutant bar is met with little or no margin: 26 or 27 of 30 against
   26. Which mutants are drawn depends on the equivalence proofs, which
   decide mutants 10 and 34 in some runs and not in others. With the extended
-  bench the base's draw left survivors 11, 15, 30 and 34 in one run (26 of
-  30) and 11, 15 and 30 in another, where 34 was proved equivalent and 35,
-  drawn in its place, was caught (27 of 30). The derivative's draw gave 27.
+  bench each draw left survivors 11, 15 and 30, and also 34 when its proof
+  did not finish (26 of 30); where 34 was proved, 35 was drawn in its place
+  and caught (27 of 30). Full9 gave 26 and 27 for the base, 27 and 26 for
+  the ECO and 27 twice for the derivative.
 - Sixteen of the 87 fetch address registers that the address reach
   measurement lists keep one or two of bits 4, 6 and 8 untoggled, each in
   single BTT entries (the plan's address reach table gives them and the
