@@ -134,7 +134,9 @@ end of the run                             02:10    2 hours 34 minutes, exit sta
 ========================================== ======== ===============================
 
 CI (`.ci/run` from a clean clone with an empty HOME) took 535 s on commit
-57b0f87, against its aim of about 20 minutes.
+57b0f87, before the run, and 351 s on commit 1783ce9, the record's first
+commit, with the machine otherwise idle, against its aim of about 20
+minutes. Both passed (6 of 6 steps).
 
 Databases
 ---------
