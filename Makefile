@@ -88,22 +88,29 @@ CLOSURE_LOGS = $(BUILD)/logs/ihp-sg13g2/igloo_ifu/closure
 closure: $(CLOSURE_RESULTS)/6_final.gds
 
 # SIGN-OFF
-# Two chains side by side, each from the one synthesized netlist: the base
-# revision to GDS through its closure stage, its sign-off and the project's
-# checks on its final database, then the ECO revision from that database with
-# its own sign-off and checks; and the square derivative through its own
-# closure stage, sign-off and checks (SQUARE_CORES threads). Every step runs
-# whatever the verdict of the others, and any failure fails the target. The
-# command's verdict is OPEN, with exit status 0, when every miss stands in
+# The layouts first, each from the one synthesized netlist: the base revision
+# to GDS through its closure stage and then the ECO revision from that
+# database (four threads), beside the square derivative through its own
+# closure stage (SQUARE_CORES threads). Then the three sign-offs one after
+# another, each with the project's checks on its final database: the base,
+# the ECO and the derivative. So a sign-off runs with nothing else on the
+# machine: its mutant proofs are bounded in processor time, a proof that
+# does not finish counts against the mutant bar, and in release 1.3, with
+# the sign-offs beside the other chain's work, one proof finished in some
+# draws and not in others. Every step
+# runs whatever the verdict of the others, and any failure fails the target.
+# The command's verdict is OPEN, with exit status 0, when every miss stands in
 # signoff/pending. SIGNOFF_FLAGS=--release applies the release bars to all
 # three configurations, which needs the lock beside the checkout.
 SIGNOFF_OUT ?= build/signoff-full
 SIGNOFF_FLAGS ?=
 signoff: synth
 	status=0; \
-	$(SQUARE) signoff-level & square=$$!; \
-	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(SQUARE) closure & square=$$!; \
+	$(MAKE) --no-print-directory eco-gds || status=1; \
 	wait $$square || status=1; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(SQUARE) signoff-level || status=1; \
 	exit $$status
 
 signoff-base: closure

@@ -61,11 +61,60 @@ for window in sequential wfi; do
 done
 
 # POWER
-POWER_SEQ_VCD=$work/sequential.vcd POWER_WFI_VCD=$work/wfi.vcd \
-  openroad -exit -no_init -threads "${CHECK_THREADS:-4}" -log "$work/power.log" scripts/idle_power.tcl >/dev/null
-status=$?
-grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components" "$work/power.log" | tail -20
-if [ $status -ne 0 ] && ! tail -1 "$work/power.log" | grep -q "IDLE RATIO FAIL"; then
-  fail "the power analysis stopped ($work/power.log)"
+# One session for each corner. The bar is judged at IDLE_JUDGED_CORNER (the
+# specification's slow corner); the other corners are printed for
+# information. A corner whose session fails fails the check.
+judged=${IDLE_JUDGED_CORNER:-slow_1p08V_125C}
+failures=0
+for entry in "slow_1p08V_125C:SLOW_LIB_FILES" "typ_1p20V_25C:TYP_LIB_FILES" "fast_1p32V_m40C:FAST_LIB_FILES"; do
+  corner=${entry%%:*}
+  variable=${entry#*:}
+  libs=${!variable:-}
+  POWER_CORNER=$corner POWER_LIB_FILES=$libs POWER_SEQ_VCD=$work/sequential.vcd POWER_WFI_VCD=$work/wfi.vcd \
+    openroad -exit -no_init -threads "${CHECK_THREADS:-4}" -log "$work/power_$corner.log" scripts/idle_power.tcl >/dev/null
+  status=$?
+  grep "^$corner: \|^FAIL\|^note" "$work/power_$corner.log"
+  if [ $status -ne 0 ] || ! tail -1 "$work/power_$corner.log" | grep -q "^CORNER DONE $corner$"; then
+    echo "FAIL: the power analysis at $corner stopped ($work/power_$corner.log)"
+    failures=$((failures + 1))
+  fi
+done
+
+# RATIO
+# Figures come from the corners' logs; a figure that cannot be read fails.
+figure_of() {
+  awk -v corner="$1" -v name="$2" '$1 == "FIGURE" && $2 == corner && $3 == name { value = $4 } END { print value }' \
+    "$work/power_$1.log" 2>/dev/null
+}
+echo "standard-cell power, WFI against sequential window:"
+for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do
+  ratio=$(figure_of "$corner" idle_ratio_pct)
+  role=information
+  [ "$corner" = "$judged" ] && role=judged
+  if [[ $ratio =~ ^[0-9]+(\.[0-9]+)?$ ]]; then
+    echo "  $corner ($role): $ratio% (WFI $(figure_of "$corner" wfi_cells_uw) uW, of which leakage $(figure_of "$corner" wfi_cells_leakage_uw);" \
+      "sequential $(figure_of "$corner" sequential_cells_uw) uW, of which leakage $(figure_of "$corner" sequential_cells_leakage_uw))"
+  else
+    echo "  $corner ($role): no figure"
+    [ "$corner" = "$judged" ] && failures=$((failures + 1))
+  fi
+done
+ratio=$(figure_of "$judged" idle_ratio_pct)
+limit=${IDLE_RATIO_MAX_PCT:?}
+if [[ $ratio =~ ^[0-9]+(\.[0-9]+)?$ ]]; then
+  echo "FIGURE idle_ratio_pct $ratio"
+  if awk -v r="$ratio" -v l="$limit" 'BEGIN { exit !(r > l) }'; then
+    echo "FAIL: idle power is $ratio% of the sequential window at $judged, limit $limit%"
+    failures=$((failures + 1))
+  else
+    echo "pass: idle power is $ratio% of the sequential window at $judged, limit $limit%"
+  fi
+else
+  echo "FAIL: no idle ratio was measured at $judged"
+  failures=$((failures + 1))
 fi
-exit $status
+if [ $failures -gt 0 ]; then
+  echo "IDLE RATIO FAIL"
+  exit 1
+fi
+echo "IDLE RATIO PASS"
