@@ -229,6 +229,8 @@ Two risks came without a failing case, and both have since been measured.
 The ECO's 0.8 ns transition limit touches every base net between 0.8 and
 1.2 ns. The first routed run (full1) counted 124 such nets (0.29%), and on
 the final base database of release run full8 the slew window holds 8 of
-48,038 nets (0.02%). The same run gives an idle ratio of 3.77% for the base
-(typical corner, so an estimate) and 3,060 hold buffers, 5.49% of the cell
-area, against the bars of 15% and 8%.
+48,038 nets (0.02%). The same run gives 3,060 hold buffers, 5.49% of the
+cell area, against the bar of 8%. The idle ratio of the base, judged at the
+slow corner, is 3.86% in release run full10 (3.77% at typical and 3.81% at
+fast, for information), against the bar of 15%; full8 had measured 3.77% at
+typical only.

@@ -58,6 +58,89 @@ sign-off configuration holds it to that share. The chip has the remaining 1%
 pins, measured 0.76 mV (0.063%) on the worse rail of each revision (runs
 closure4 and eco4).
 
+Standby and active power
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below are the block's power in wait-for-interrupt (WFI) and on
+sequential cache hits, from each configuration's final database, as the
+project's idle-ratio check measures them (`make project-checks`, and the
+ECO's part of `make signoff`). The activity comes from the workload run on
+the final netlist at 120 MHz: its sequential window is 2 us of straight-line
+fetch on hits, and its WFI window 1,200 cycles (10 us) from 100 cycles after
+`ex_wfi` rose, with no ring command, while `clk` and `ring_clk` keep
+running. Each corner is analysed in a session of its
+own with the kit's Liberty for the standard cells and the SRAMs, and with
+the flow's SPEF of that corner: the final extraction with the kit's rules
+(nominal RC) at typical, and its copies with every capacitance scaled by
+1.12 at slow and 0.88 at fast, which the closure stage and the ECO write as
+sign-off scales them. The activity is from a zero-delay simulation, which
+leaves glitch power out, so the dynamic figures are estimates.
+
+The figures come from the final databases of release run full9, read by
+the check as it now stands.
+In milliwatts, standard cells and the nine macros as the power tool groups
+them, each as leakage plus the rest:
+
+========== ================ ===================== ============== ======= ====================== =============== ==========
+revision   corner           WFI: cells            WFI: macros    WFI     sequential: cells      sequential:     sequential
+                                                                 total                          macros          total
+========== ================ ===================== ============== ======= ====================== =============== ==========
+base       slow, 1.08 V,    0.064 + 1.564         0.014 + 0      1.642   0.062 + 41.68          0.014 + 13.47   55.22
+           125 C
+base       typical, 1.20 V, 0.014 + 1.931         0.002 + 0      1.947   0.014 + 51.63          0.002 + 16.14   67.78
+           25 C
+base       fast, 1.32 V,    0.030 + 2.355         0.005 + 0      2.390   0.030 + 63.27          0.005 + 20.81   84.11
+           -40 C
+ECO        slow             0.064 + 1.560         0.014 + 0      1.638   0.062 + 41.69          0.014 + 13.47   55.23
+ECO        typical          0.014 + 1.926         0.002 + 0      1.942   0.014 + 51.65          0.002 + 16.14   67.80
+ECO        fast             0.030 + 2.349         0.005 + 0      2.385   0.030 + 63.30          0.005 + 20.81   84.14
+square     slow             0.064 + 1.499         0.014 + 0      1.577   0.062 + 42.86          0.014 + 13.47   56.40
+square     typical          0.014 + 1.854         0.002 + 0      1.870   0.014 + 53.21          0.002 + 16.14   69.37
+square     fast             0.030 + 2.265         0.005 + 0      2.301   0.030 + 65.42          0.005 + 20.81   86.26
+========== ================ ===================== ============== ======= ====================== =============== ==========
+
+In WFI the four root clock gates are closed and the macros' clocks do not
+toggle, so the block draws the power of its always-on group (about 170
+flops, the clock trunk up to the root gates and their loads) and leakage.
+That is 1.6 mW at the slow corner, 1.9 mW at typical and 2.4 mW at fast,
+nearly all of it clock and register power at 120 MHz. Leakage alone is
+0.078 mW at slow (0.064 mW in the standard cells, 0.014 mW in the macros),
+0.016 mW at typical and 0.035 mW at fast. A chip that also stops `clk` in
+standby would draw about the leakage; that case was not simulated. The
+standard-cell share of WFI against the sequential window is the
+specification's idle ratio: 3.90% for the base at slow, 3.89% for the ECO
+and 3.64% for the square derivative (typical 3.77%, 3.76% and 3.51%; fast
+3.77%, 3.76% and 3.51%).
+
+What the SRAM models hold. The kit's Liberty views of the three SRAMs
+(512x64, 256x32 and 256x48, each at slow 1.08 V 125 C, typical 1.20 V 25 C
+and fast 1.32 V -55 C) were read for their power data:
+
+- Leakage: one `cell_leakage_power` for each macro and corner, with no
+  state dependence. At slow, typical and fast it is 2,613, 396 and 939 nW
+  for the 512x64, 653, 99 and 235 nW for the 256x32, and 980, 149 and
+  352 nW for the 256x48. The fast view's leakage is above the typical
+  view's; the figures are quoted as the models give them.
+- Internal power: scalar energies for each toggle (no tables over slew or
+  load). The clock pin has one for each combination of the memory enable,
+  write enable and read enable; a read costs 55.9, 68.9 and 87.0 pJ for the
+  512x64 at slow, typical and fast. A clock edge with the memory disabled
+  costs 0 pJ. Address, data, mask and enable pins have energies under the
+  memory enable and its complement, the BIST port has its own, and `A_DLY`
+  has 0.
+- No power figure names a supply pin, so the models do not split power
+  between `VDD` and `VDDARRAY`; since `VDDARRAY!` is tied to VDD inside the
+  block, the figures above are all on VDD.
+- The fast view is at -55 C, while the standard cells' fast view is at
+  -40 C, so the fast rows mix the two temperatures.
+
+Every macro figure above is covered by the models at every corner: leakage
+is given, and in WFI the macros' dynamic power is zero because their clocks
+and inputs do not toggle, not because a model entry is missing. The macros'
+dynamic figures in the sequential window rest on the scalar energies above
+and on the analysis tool's evaluation of their enable conditions from the
+dumped activity.
+
 Clocks
 ------
 

@@ -579,13 +579,40 @@ Fetch resumes at the first redirect, which is held until `ex_wfi` has fallen.
 In WFI only the always-on group is clocked. By our count that is about 170 of
 the 6,000 flops (about 145 in the execute port and redirect registers, the
 rest in the handshakes, reset synchronizer, WFI control and configuration
-word). The trunk up to the root gates and the leakage come on top. We expect
-the idle ratio to stay well under the specification's 15%, but it is not
-measured yet.
+word). The trunk up to the root gates and the leakage come on top.
 
 The idle ratio is the standard-cell power over a WFI window divided by that
 over a sequential-hit window of the same workload run, with the activity of
-the final netlist. It must be at most 15%.
+the final netlist. It must be at most 15%, judged at the slow corner (1.08 V,
+125 C), at which the specification states its targets and where leakage is
+highest. The check prints typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
+beside it for information. Each corner is analysed in a session of its own with the kit's
+Liberty for the cells and the SRAMs and the flow's SPEF of that corner: the
+final extraction with the kit's rules (nominal RC) at typical, and the
+copies with every capacitance scaled by 1.12 at slow and 0.88 at fast, which
+the closure stage and the ECO write as sign-off scales them. Each line
+splits the standard-cell power into leakage and the rest.
+
+On release run full9's final databases the check measures:
+
+================== =========== =========== ===========
+configuration      slow        typical     fast
+================== =========== =========== ===========
+`igloo_ifu`        3.90%       3.77%       3.77%
+`igloo_ifu_eco`    3.89%       3.76%       3.76%
+`igloo_ifu_square` 3.64%       3.51%       3.51%
+================== =========== =========== ===========
+
+At slow the base draws 1.628 mW of standard-cell power in WFI, of which
+0.064 mW is leakage, against 41.74 mW (0.062 mW leakage) on sequential
+hits. Leakage is about 4.6 times its typical value at slow, but it is 4% of
+the WFI figure; the rest is the always-on group's clock and register power
+at 120 MHz. Switching power falls with the lower supply in both windows,
+and the ratio moves by little more than a tenth of a point between corners.
+Read with nominal RC at every corner, the base gave 3.86% at slow and 3.81%
+at fast: the slow corner's larger capacitance adds 0.04 points, since the
+WFI window's power rests more on wire load than the sequential window's. The integration notes give the block's power
+by corner, macros included.
 
 The specification allows 3% static IR drop per rail, for the block and the
 chip together, because the chip's TopMetal2 grid feeds the block's TopMetal1

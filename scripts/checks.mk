@@ -157,11 +157,13 @@ utilization-fault:
 	  $(MAKE) --no-print-directory utilization UTILIZATION_TARGET_PCT=60 CHECKS_BUILD=$(CHECKS_BUILD)/utilization-fault
 
 # IDLE POWER
-# On the final netlist with the flow's SPEF when they exist. The bar is judged
-# at the slow corner; typical and fast are printed for information. The kit
-# gives one calibrated extraction model, so every corner reads the same SPEF
-# (nominal RC), and the SRAMs' fast view is the one at -55 C.
+# On the final netlist with the flow's SPEF for each corner when they exist:
+# the nominal one at typical, and the closure stage's slow and fast copies,
+# with the capacitance scaled as sign-off scales it. The bar is judged at the
+# slow corner; typical and fast are printed for information. The SRAMs'
+# fast view is the one at -55 C.
 IDLE_ODB ?= $(firstword $(wildcard $(FINAL_ODB) $(ROUTED_ODB)) $(PLACED_ODB))
+IDLE_SPEF ?= $(call spef_of,$(IDLE_ODB))
 IDLE_BUILD = $(CHECKS_BUILD)/idle
 IDLE_RATIO_MAX_PCT ?= 15
 IDLE_WINDOWS ?=
@@ -183,7 +185,7 @@ idle-ratio:
 	@test -f $(IDLE_ODB) || { echo "FAIL: $(IDLE_ODB) is missing"; echo "IDLE RATIO FAIL"; exit 1; }
 	@$(MAKE) --no-print-directory $(IDLE_BUILD)/obj/gate_bench || { echo "IDLE RATIO FAIL"; exit 1; }
 	@echo "netlist and parasitics from $(IDLE_ODB)"
-	IFU_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) POWER_ODB=$(IDLE_ODB) POWER_SPEF=$(call spef_of,$(IDLE_ODB)) \
+	IFU_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) POWER_ODB=$(IDLE_ODB) POWER_SPEF=$(IDLE_SPEF) \
 	POWER_SCOPE=activity_window/bench/dut IDLE_RATIO_MAX_PCT=$(IDLE_RATIO_MAX_PCT) CHECK_THREADS=$(CHECK_THREADS) \
 	SLOW_LIB_FILES="$(STDCELL_LIB)_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)" \
 	TYP_LIB_FILES="$(STDCELL_LIB)_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)" \

@@ -27,9 +27,9 @@ foreach lib $::env(POWER_LIB_FILES) {
     stop "Liberty file $lib is missing"
   }
 }
-# A final database comes with the flow's SPEF, which must be there. "none"
-# names a working database, whose parasitics come from its own wires or,
-# before routing, from placement (an estimate).
+# A final database comes with the flow's SPEF for this corner, which must be
+# there. "none" names a working database, whose parasitics come from its own
+# wires at nominal RC or, before routing, from placement (an estimate).
 if {$spef ne "none" && ![file exists $spef]} {
   stop "parasitics file $spef is missing"
 }
@@ -66,6 +66,9 @@ if {[dict size $unmapped] > 0} {
 source $::env(IFU_ROOT)/scripts/parasitics.tcl
 set source [load_parasitics $spef]
 puts "$corner: [file tail $odb], $source"
+if {$spef eq "none"} {
+  puts "note: a working database, with nominal RC at $corner"
+}
 
 # POWER OF ONE WINDOW
 # Standard-cell power is the design's total less the macro group, split into

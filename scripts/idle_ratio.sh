@@ -63,14 +63,21 @@ done
 # POWER
 # One session for each corner. The bar is judged at IDLE_JUDGED_CORNER (the
 # specification's slow corner); the other corners are printed for
-# information. A corner whose session fails fails the check.
+# information. A corner whose session fails fails the check. Each corner
+# reads its own SPEF: POWER_SPEF (nominal RC) at typical, and beside it the
+# flow's FILE_slow.spef and FILE_fast.spef, whose capacitance the closure
+# stage scales by 1.12 and 0.88 as sign-off does. POWER_SPEF=none names a
+# working database, which every corner extracts or estimates at nominal RC.
 judged=${IDLE_JUDGED_CORNER:-slow_1p08V_125C}
+spef=${POWER_SPEF:?}
 failures=0
-for entry in "slow_1p08V_125C:SLOW_LIB_FILES" "typ_1p20V_25C:TYP_LIB_FILES" "fast_1p32V_m40C:FAST_LIB_FILES"; do
-  corner=${entry%%:*}
-  variable=${entry#*:}
+for entry in "slow_1p08V_125C:SLOW_LIB_FILES:_slow" "typ_1p20V_25C:TYP_LIB_FILES:" "fast_1p32V_m40C:FAST_LIB_FILES:_fast"; do
+  IFS=: read -r corner variable suffix <<<"$entry"
   libs=${!variable:-}
-  POWER_CORNER=$corner POWER_LIB_FILES=$libs POWER_SEQ_VCD=$work/sequential.vcd POWER_WFI_VCD=$work/wfi.vcd \
+  corner_spef=none
+  [ "$spef" != none ] && corner_spef=${spef%.spef}$suffix.spef
+  POWER_CORNER=$corner POWER_LIB_FILES=$libs POWER_SPEF=$corner_spef \
+  POWER_SEQ_VCD=$work/sequential.vcd POWER_WFI_VCD=$work/wfi.vcd \
     openroad -exit -no_init -threads "${CHECK_THREADS:-4}" -log "$work/power_$corner.log" scripts/idle_power.tcl >/dev/null
   status=$?
   grep "^$corner: \|^FAIL\|^note" "$work/power_$corner.log"

@@ -60,7 +60,7 @@ eco-signoff: $(ECO_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory utilization UTILIZATION_ODBS="eco $(ECO_RESULTS)/6_final.odb" \
 	  CHECKS_BUILD=$(ECO_CHECKS_BUILD) || status=1; \
 	$(MAKE) --no-print-directory idle-ratio IDLE_ODB=$(ECO_RESULTS)/6_final.odb \
-	  CHECKS_BUILD=$(ECO_CHECKS_BUILD) || status=1; \
+	  IDLE_SPEF=$(ECO_RESULTS)/6_final.spef CHECKS_BUILD=$(ECO_CHECKS_BUILD) || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(ECO_RESULTS)/6_final.odb \
 	  CHECKS_BUILD=$(ECO_CHECKS_BUILD) || status=1; \
 	exit $$status

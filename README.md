@@ -32,7 +32,8 @@ on a bench variable (a real whose identifier begins with '#'). The check
 now drops the bench's reals from its dumps (commit c3d1141), and a second
 `make signoff` in the same checkout rebuilt nothing and passed all three
 release sign-offs and every project check (base idle ratio 3.77%,
-derivative 3.51%, as in full8). Since release 1.2 the bench has a high
+derivative 3.51%, both at the typical corner, at which the check then
+judged the bar, as in full8). Since release 1.2 the bench has a high
 address window, which the programs use to fetch, branch, call, loop and
 compare tags with address bits 21 to 31 set, so mutant 35 is now caught.
 Later commits change documents only.
@@ -180,7 +181,10 @@ not print, such as the clock insertion and the ECO's touched cells. The
 square derivative's column comes from release run full8 (commit 4a0ce5c),
 its release sign-off and its project checks, and full9 gave the same
 figures on the same databases. runs/signoff.csv holds the recorded figures,
-which every sign-off of full9 matched. Bench figures come
+which every sign-off of full9 matched. The idle power row is the current
+check's reading of full9's final databases: it judges the bar at the slow
+corner with that corner's Liberty and SPEF and prints typical and fast
+beside it (the integration notes give every corner and the macros). Bench figures come
 from the frozen RTL (commit 0123e50) and hold on every configuration's
 netlist.
 
@@ -201,7 +205,7 @@ netlist.
 | static IR drop | 3% per rail, 2% kept by the block | 0.063% (0.76 mV) | 0.063% (0.76 mV) | 0.056% (0.67 mV) |
 | DRC, LVS | no marker, every pin on its net | 0 markers (main rules), LVS clean | 0 markers (main rules), LVS clean | 0 markers (main and extra rules), LVS clean |
 | power | none stated | 58.1 mW on the workload at typical (estimate: typical corner, zero-delay activity) | 58.2 mW (estimate, as for the base) | 60.0 mW (estimate, as for the base) |
-| idle power | at most 15% of full load | 3.77% (1.94 mW in WFI against 51.6 mW on sequential hits, typical corner, extracted parasitics) | 3.76% (1.94 mW against 51.7 mW) | 3.51% (1.87 mW against 53.2 mW, typical corner, as for the base) |
+| idle power | at most 15% of full load, at the slow corner | 3.90% at slow (1.63 mW in WFI, 0.064 mW of it leakage, against 41.7 mW on sequential hits); 3.77% at typical | 3.89% at slow (1.62 mW against 41.8 mW); 3.76% at typical | 3.64% at slow (1.56 mW against 42.9 mW); 3.51% at typical |
 | hold buffers | under 8% of cell area | 3,060, 5.49% | 3,061, 5.47% | 2,937, 5.26% |
 | scan | full scan, one chain group per clock | 8 chains shift on the final netlist (7 on `clk`, 1 on `ring_clk`) | 8 chains shift on the ECO netlist | 8 chains shift on the final netlist |
 | mutants | 26 of 30 (85%), 14 of 20 in control | 26 and 27 of 30 in full9's two invocations, 20 of 20 in control | 27 and 26 of 30, 20 of 20 | 27 of 30 in both, 20 of 20 |
@@ -223,13 +227,13 @@ The test command is `make test`, which CI runs.
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow by stage, in `build/igloo_ifu`, with a database after each stage |
 | `make closure` | the routed base's last misses repaired on sign-off's parasitics by the ECO script with the base's constraints, and clock nets over the slew limit split by a repeater; the base revision's final database and GDS |
 | `make eco`, `make eco-gds` | the ECO revision from the base's final (closure) database |
-| `make signoff` | both revisions and the square derivative to GDS, each with its whole sign-off and the project's checks, the derivative beside the base on `SQUARE_CORES` (7) threads; `SIGNOFF_FLAGS=--release` applies the release bars, which needs the lock beside the checkout; figures are recorded by `signoff run CONFIG --record` in a run of its own, since `--record` stops a release run with SIGNOFF ERROR |
+| `make signoff` | both revisions and the square derivative to GDS, the derivative beside the base on `SQUARE_CORES` (7) threads and the ECO beside the derivative's closure stage, then the three sign-offs one after another, each with the project's checks, so that no sign-off shares the machine; `SIGNOFF_FLAGS=--release` applies the release bars, which needs the lock beside the checkout; figures are recorded by `signoff run CONFIG --record` in a run of its own, since `--record` stops a release run with SIGNOFF ERROR |
 | `make square-TARGET` | any target for the square derivative `igloo_ifu_square` (for example `square-place`, `square-closure`, `square-check-floorplan`, `square-views`), in `build/igloo_ifu_square` from the base's netlist; `make square-signoff-level` is its part of `make signoff` |
 | `make views` | for each revision (`make square-views` for the derivative): GDS, abstract LEF, Liberty at slow and fast, netlists with and without supply pins, SPEF at slow and fast, SDC per mode, in `build/igloo_ifu/views` |
 | `make views-check` | each revision's views read back in fresh sessions: LEF pins against the netlist, both Liberty views' arcs with the fast clock-to-output below the slow one, both netlists linked, and the netlist with each SPEF and SDC; `make views-check-fault` must fail on a fast view that holds the slow delays |
 | `make signoff-extra-drc` | the kit's extra DRC rules on a revision's GDS (`EXTRA_DRC_VARIANT=closure` or `eco`) |
 | `make gds-compare GDS_B=FILE` | a GDS against the base's final one (or `GDS_A`), shape by shape; `make gds-compare-fault` must fail on the base against the ECO |
-| `make project-checks` | scan shift through every chain, the reset check, utilization and hold-buffer share, the idle ratio and the slew window, each also on a bad input |
+| `make project-checks` | scan shift through every chain, the reset check, utilization and hold-buffer share, the idle ratio (judged at slow, typical and fast printed) and the slew window, each also on a bad input |
 | `make address-reach` | the bench with toggle coverage over all twelve runs, and for each fetch address register the bits of 1 to 31 that never rose and fell (outside CI, about a minute) |
 | `make clock-report` | insertion delay and skew by clock group, and hold buffers on macro inputs |
 | `python3 model/ifu_model.py tests/cases/NAME` | the reference model on one of the bench's programs |
@@ -298,6 +302,17 @@ No sign-off item is open: signoff/pending is empty. What remains:
   west end. The root gates' macro loads were not split by row, so a later
   change on that net must keep its route off the macros (the closure stage
   gives the global route no vertical room over them).
+- The idle ratio and the power figures take each corner's parasitics from
+  one extraction with the kit's calibrated rules, with the capacitance
+  scaled by 1.12 at slow and 0.88 at fast as sign-off scales it; resistance
+  is not scaled. The kit's other rule files (minimum, nominal and maximum,
+  generated with open-source tools and left commented out in the kit's own
+  flow configuration) gave 2.5, 2.8 and 3.1 times the calibrated file's
+  total capacitance on the base's routed layout (1,506, 1,690 and 1,881 pF
+  against 602 pF), so they are not used. The activity comes from a
+  zero-delay simulation, which leaves glitch power out, and the fast corner
+  pairs the SRAMs' -55 C view with the cells' -40 C one, since the kit has
+  no other.
 - The scan shift simulation runs without delays, so it proves chain order,
   length and clocking, not shift timing.
 - The tree step itself still builds clock nets over the slew limit (two in
