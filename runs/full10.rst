@@ -21,6 +21,12 @@ two threads side by side at 03:26 and 03:27, during synthesis and
 placement, and four runs of two threads one after another from 05:20 to
 05:24, during the ECO's sign-off.
 
+.. image:: full8.png
+
+Every database of this run equals full8's by MD5, so the record shows the
+picture drawn from full8's derivative closure database; none was drawn from
+this run.
+
 What the run gave
 -----------------
 
