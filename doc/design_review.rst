@@ -231,6 +231,6 @@ The ECO's 0.8 ns transition limit touches every base net between 0.8 and
 the final base database of release run full8 the slew window holds 8 of
 48,038 nets (0.02%). The same run gives 3,060 hold buffers, 5.49% of the
 cell area, against the bar of 8%. The idle ratio of the base, judged at the
-slow corner with that corner's Liberty and parasitics, is 3.90% on full9's
-final database (3.77% at typical and at fast, for information), against the
+slow corner with that corner's Liberty and parasitics, is 3.90% in release
+run full11 (3.77% at typical and at fast, for information), against the
 bar of 15%; full8 had measured 3.77% at typical only.

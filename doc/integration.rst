@@ -76,8 +76,8 @@ the flow's SPEF of that corner: the final extraction with the kit's rules
 sign-off scales them. The activity is from a zero-delay simulation, which
 leaves glitch power out, so the dynamic figures are estimates.
 
-The figures come from the final databases of release run full9, read by
-the check as it now stands.
+The figures come from the final databases of release run full11 (commit
+23879d9), as its idle-ratio checks printed them.
 In milliwatts, standard cells and the nine macros as the power tool groups
 them, each as leakage plus the rest:
 

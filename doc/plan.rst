@@ -593,7 +593,7 @@ copies with every capacitance scaled by 1.12 at slow and 0.88 at fast, which
 the closure stage and the ECO write as sign-off scales them. Each line
 splits the standard-cell power into leakage and the rest.
 
-On release run full9's final databases the check measures:
+Release run full11 (commit 23879d9) measured on the final databases:
 
 ================== =========== =========== ===========
 configuration      slow        typical     fast

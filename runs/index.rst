@@ -431,6 +431,26 @@ stage of that run.
      - 0
      - 911,598
      - 54.14%
+   * - full11
+     - 23879d9
+     - release run: base and ECO to sign-off (databases as full9)
+     - +0.095 / +0.043
+     - 0.00
+     - +0.079 / +0.056
+     - 0
+     - 0
+     - 910,598 (base)
+     - 54.16%
+   * - full11
+     - 23879d9
+     - square derivative to release sign-off (databases as full9)
+     - +0.076
+     - 0.00
+     - +0.048
+     - 0
+     - 0
+     - 911,598
+     - 54.14%
 
 The real1 and real3 figures are the placement reports of those runs, and the
 real1 WNS is before setup repair. The full1 clock tree row is the flow's
@@ -455,7 +475,7 @@ release bars on databases identical to full6's. The full7 square2 rows are
 the flow's stage hooks, and the routed row the closure script's reading
 before its repairs, on sign-off's parasitics; its placement is square1's. The
 square3 row is sign-off's, in a run that failed only its port skew. The
-full8, full9 and full10 rows are their release sign-offs' figures.
+full8 to full11 rows are their release sign-offs' figures.
 
 Records
 -------
@@ -482,3 +502,4 @@ Records
    full8
    full9
    full10
+   full11

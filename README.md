@@ -20,6 +20,19 @@ them, and the next-fetch logic in the central band.
 
 ## Status
 
+**Release 1.4** is the commit whose README first carries this paragraph. It
+is **signed off** on all three configurations in one invocation. Run full11
+(runs/full11.rst) was `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` on
+a clean checkout of commit 23879d9, beside the lock, in an empty build
+folder. In 2 hours 8 minutes it built every database identical by MD5 to
+full9's, ended SIGNOFF PASS for the base (30 checks passed), the ECO
+revision (31) and the square derivative (30), and passed every project
+check with its fault run in the same invocation. The idle-ratio check now
+judges the bar at the slow corner with that corner's Liberty and SPEF:
+3.90% for the base, 3.89% for the ECO and 3.64% for the derivative (3.77%,
+3.76% and 3.51% at typical). The three sign-offs now run one after another,
+and each mutant draw caught 27 of 30. Later commits change documents only.
+
 **Release 1.3** is the commit whose README first carries this paragraph. It
 is **signed off** on all three configurations. Run full9 (runs/full9.rst)
 was `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` on a clean checkout
@@ -181,8 +194,8 @@ not print, such as the clock insertion and the ECO's touched cells. The
 square derivative's column comes from release run full8 (commit 4a0ce5c),
 its release sign-off and its project checks, and full9 gave the same
 figures on the same databases. runs/signoff.csv holds the recorded figures,
-which every sign-off of full9 matched. The idle power row is the current
-check's reading of full9's final databases: it judges the bar at the slow
+which every sign-off of full9 matched. The idle power row comes from
+release run full11 (commit 23879d9), whose check judges the bar at the slow
 corner with that corner's Liberty and SPEF and prints typical and fast
 beside it (the integration notes give every corner and the macros). Bench figures come
 from the frozen RTL (commit 0123e50) and hold on every configuration's
@@ -256,17 +269,14 @@ The test command is `make test`, which CI runs.
 
 No sign-off item is open: signoff/pending is empty. What remains:
 
-- Release 1.3's project checks passed in a second invocation in the
-  checkout of run full9, after the fix to the idle-ratio check. A single
-  clean run with the fixed check is still to come. Its sign-offs and
-  databases do not depend on that script.
 - The mutant bar is met with little or no margin: 26 or 27 of 30 against
   26. Which mutants are drawn depends on the equivalence proofs, which
   decide mutants 10 and 34 in some runs and not in others. With the extended
   bench each draw left survivors 11, 15 and 30, and also 34 when its proof
   did not finish (26 of 30); where 34 was proved, 35 was drawn in its place
   and caught (27 of 30). Full9 gave 26 and 27 for the base, 27 and 26 for
-  the ECO and 27 twice for the derivative.
+  the ECO and 27 twice for the derivative; full10 and full11, with the
+  sign-offs run one after another, gave 27 in all six draws.
 - Sixteen of the 87 fetch address registers that the address reach
   measurement lists keep one or two of bits 4, 6 and 8 untoggled, each in
   single BTT entries (the plan's address reach table gives them and the
