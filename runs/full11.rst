@@ -119,3 +119,7 @@ ECO: sign-off                              07:38
 square: sign-off                           07:51
 end, after the derivative's checks         07:57
 ========================================== ========
+
+CI (`.ci/run` from a clean clone with an empty HOME) passed, 6 of 6 steps,
+in 519 s on commit 9a95e21, the record's first commit, with the machine
+otherwise idle.
