@@ -73,8 +73,9 @@ own with the kit's Liberty for the standard cells and the SRAMs, and with
 the flow's SPEF of that corner: the final extraction with the kit's rules
 (nominal RC) at typical, and its copies with every capacitance scaled by
 1.12 at slow and 0.88 at fast, which the closure stage and the ECO write as
-sign-off scales them. The activity is from a zero-delay simulation, which
-leaves glitch power out, so the dynamic figures are estimates.
+sign-off scales them; resistance is not scaled at either. The activity is
+from a zero-delay simulation, which leaves glitch power out, so the dynamic
+figures are estimates.
 
 The figures come from the final databases of release run full11 (commit
 23879d9), as its idle-ratio checks printed them.
@@ -274,6 +275,11 @@ revision. The Liberty views carry neither clock uncertainty nor a transition
 limit, so with the ECO revision the chip must itself time the block's ports
 with 60 ps of hold uncertainty and hold their transitions to 0.8 ns.
 
+The ECO's part of `make signoff` runs utilization with the hold-buffer share,
+the idle ratio and scan shift on the ECO database. The reset X check reads
+the RTL, which the ECO leaves unchanged, and the slew window is a base
+figure (the nets that the ECO must fix), so neither runs again.
+
 Square derivative
 -----------------
 
@@ -354,6 +360,12 @@ and 0.88 at the fast one (the spread of those sets), and the views do the
 same so that the chip times the block on sign-off's parasitics. Resistance is
 not scaled. The scaling is carried in the SPEF's capacitance unit
 (`*C_UNIT 1.12 PF`).
+
+The kit's min, nominal and max rule sets, generated with open-source tools
+and left commented out in the kit's own flow configuration, gave 2.5, 2.8
+and 3.1 times the reference rules' total capacitance on the base's routed
+layout (1,506, 1,690 and 1,881 pF against 602 pF; the layout of runs full5
+to full11, equal by MD5), so neither sign-off nor the views use them.
 
 Each Liberty view is written in a session with only its own corner loaded,
 because with several corners loaded the fast view gets the slow

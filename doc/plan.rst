@@ -201,6 +201,14 @@ fall-through past the loop end or a full BTT. Predictions from the BTT equal
 those the BTB would give, so the packet stream is the same with the filter on
 or off.
 
+A trained packet still reads the BTB when it is fetched as the target of a
+return, as the target of a taken prediction whose entry came from the BTB or
+the write queue, or as a replay (the interface document's loop filter
+section lists the cases). Predictions are unaffected. The reference model was
+run on the twelve bench programs with and without the second case: reading
+the BTT at such trained targets would save 8 of 219,187 BTB reads (1 in
+loops, 6 in resets, 1 in wfi, none in the other nine).
+
 Refill
 ------
 
@@ -456,6 +464,14 @@ reads a mean of 2.42 ns at slow, 1.55 ns at typical and 1.06 ns at fast.
 With 5% derating, the part of the insertion that launch and capture do not
 share costs setup directly, so the 1.2 ns saved against full1 is worth about
 0.1 ns on every path between groups.
+
+The tree step itself still builds clock nets over the slew limit (two in run
+full4). The closure stage finds them by their slew on sign-off's parasitics
+and splits them (the run record closure4), so the fix comes after routing and
+costs a round of hold repair (82 buffers in closure4). The stage judges slew
+at slow in its own session, where a pin that meets 150 ps at typical reads
+up to 198 ps. Its threshold of 0.21 ns rests on full4's two nets, and a net
+between the two readings would pass the repair and fail sign-off.
 
 The macros' clock pins are behind the fetch gate. The tree builder clocks them
 from the top of the gate's tree, about 1 ns ahead of the registers. In the
@@ -755,6 +771,12 @@ repeats the base limits with hold uncertainty [0.06, 0.25], `max_slew_ns` at
 0.8 and a goal of at most 3% on the touched share, and it carries a `[frozen]`
 table.
 
+The ECO estimates the nets that it changes from placement, with a factor of
+1.5 on new wires' capacitance, because guides kept in the closure database
+stopped the resizer's global-route estimates (the run record eco4). In eco4
+setup at slow read +0.032 ns before routing and +0.043 ns after, so the
+estimate was pessimistic there; it is not calibrated further.
+
 Square derivative
 -----------------
 
@@ -939,6 +961,17 @@ branches were not brought earlier: both would rebuild the tree and route
 the derivative again, while the tree's port skew before the closure stage
 (0.449 ns at slow) is within the limit.
 
+The margin is therefore small. The tag compare branch buffers put six port
+registers in the southern channel about 0.45 ns after the registers' mean
+(0.450 ns at slow in sign-off against the 0.5 ns limit), and any closure
+change in their clock path takes the margin, as the two repeaters of square3
+did. The stage splits clock nets for register pins only, and leaves buffer
+and gate inputs to the transition limit; the worst, a repeater input, reads
+0.72 ns at slow in the stage's own session. The fetch tree net that reaches
+from the southern capture channel to the northern one is still routed round
+the data ways' west end, so a later change on that net must keep its route
+off the macros.
+
 Verification plan
 -----------------
 
@@ -1021,6 +1054,37 @@ ring                         frames for this node and others, every command,
 
 All runs together stay under 40 seconds.
 
+Limits of verification
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The bench compares all eight counters exactly with the model only in the
+  calls and loops runs. The other runs inject stalls, resets, redirects or
+  WFI windows that the model does not follow, and check the counters by
+  their rules.
+- The bench cannot provoke the ring's busy status, and covers finding R5
+  functionally, since a pending pointer write cannot be forced from the
+  ports.
+- The configuration window after a ring reset is resolved to one edge only
+  because decode is held and execute lags (section Configuration word after
+  a reset); its late edge is allowed but never seen, the window after a
+  core reset is checked only by its result, and a falling counters enable
+  bit is not checked to the cycle.
+- The scan shift simulation runs without delays, so it proves chain order,
+  length and clocking, not shift timing.
+- Up to four mutants survive the bench, and each changes no port behaviour
+  that the specification fixes: an inverted test enable of the fetch clock
+  gate (11), which keeps the fetch clock running in WFI and costs only
+  power; lost resets of `wfi_level` (15), which the invalidate request that
+  every core reset leaves overrides, and of the BTT valid bits (30), which
+  the first clock edge inside reset clears while the gate is forced on; and
+  `!f2_valid` ignored in `quiescent` (34), since a valid F2 in WFI always
+  has F1 or the held address valid as well. Mutants 10 (the BTB's slot
+  index without reset) and 34 are proved equivalent in some runs and
+  survive in others when the proof does not finish. Mutant 35 (bit 27 of
+  BTT entry 34's target stuck at 0 where the entry is placed) is caught by
+  the loops run, whose redirect count reads 264 against the model's 261 at
+  the end of its first pass.
+
 Address reach
 ~~~~~~~~~~~~~
 
@@ -1086,22 +1150,9 @@ flat. Flat timing with the chip's top belongs to integration.
 Status
 ~~~~~~
 
-The run table lists every layout run with its figures. Release 1.1 comes
-from run full6, `make signoff` with the release bars on a clean checkout,
-whose databases equal those of full5, closure4 (base) and eco4 (ECO). Both
-revisions' release sign-offs pass every check, the mutant bar included (26 of
-30), so the release is signed off. The run took two invocations, the second
-after a bench fix, so a single clean run with the fixed bench is still to
-come.
-
-Release 1.2 (run full8) signed off the base, the ECO revision and the square
-derivative from one `make signoff` on a clean checkout. The bench then had
-no code above 2 MB, so no address register was shown to carry bits 21 to
-31, and mutant 35 (an upper target bit of one BTT entry) survived the
-derivative's draw. The high window, the programs above and the address
-reach table answer that. Release 1.3 (run full9) repeated the release run
-with the extended bench on unchanged flow inputs, rebuilt every database
-equal to full8's and signed off all three configurations. Its project
-checks passed in a second invocation, after the idle-ratio check was made
-to drop the bench's real variables, which the power tool's VCD reader
-could not read in the derivative's dump.
+The run table lists every layout run with its figures, and the release
+table beside it lists releases 1.0 to 1.4 with their commits, runs, changes
+and sign-off results. Release 1.4 (run full11) signs off the base, the ECO
+revision and the square derivative from one `make signoff` with the release
+bars on a clean checkout, with every project check passing in the same
+invocation.

@@ -1,5 +1,5 @@
 clock1: clock tree trials on full2's placement
-=============================================
+==============================================
 
 Run full2's clock tree gave 3.4 to 3.9 ns of insertion at the slow corner and
 its report fell to -2.43 ns after the tree. We built the tree again from

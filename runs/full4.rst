@@ -1,5 +1,5 @@
 full4: the base from a clean checkout
-====================================
+=====================================
 
 `make signoff NUM_CORES=8` on a clean checkout of commit 85811c6, whose flow
 scripts equal full3's apart from the faster macro clock alignment of a2de715.
@@ -69,3 +69,6 @@ That whole sign-off ended SIGNOFF FAIL on setup and the stale record, with
 clocks and mutants open; the project's checks passed on its database. The
 checkout's `make signoff` was then stopped in its ECO step, whose script has
 since changed, so that run has no ECO result.
+
+The kit's extra DRC rules (`make signoff-extra-drc`, all 862 rules) gave 0
+markers on this run's routed GDS, in 110 minutes on one core.

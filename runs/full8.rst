@@ -19,13 +19,13 @@ the BTB at the foot of the central band, the decode strip on the west.
 What the run gave
 -----------------
 
-========================= ====================================================== =================
-configuration             sign-off with `--release`                              project checks
-========================= ====================================================== =================
-`igloo_ifu`               SIGNOFF PASS, 30 passed; setup +0.0945 ns, hold +0.0790 pass, with faults
-`igloo_ifu_eco`           SIGNOFF PASS, 31 passed; setup +0.0432 ns, hold +0.0556 pass
-`igloo_ifu_square`        SIGNOFF PASS, 30 passed; setup +0.0761 ns, hold +0.0485 pass, with faults
-========================= ====================================================== =================
+========================= ======================================================== =================
+configuration             sign-off with `--release`                                project checks
+========================= ======================================================== =================
+`igloo_ifu`               SIGNOFF PASS, 30 passed; setup +0.0945 ns, hold +0.0790   pass, with faults
+`igloo_ifu_eco`           SIGNOFF PASS, 31 passed; setup +0.0432 ns, hold +0.0556   pass
+`igloo_ifu_square`        SIGNOFF PASS, 30 passed; setup +0.0761 ns, hold +0.0485   pass, with faults
+========================= ======================================================== =================
 
 Not applicable in each: frozen (base and derivative), rebuilt, levels and
 faults. The ECO revision's checks in the run are utilization with the
@@ -144,3 +144,16 @@ stage), and gave the same database. On that database, before full8 ended:
   1,997 s;
 - `make gds-compare` of its GDS against full8's: GDS COMPARE PASS, the
   layouts are equal.
+
+The derivative's record rows, afterwards
+----------------------------------------
+
+After this run the derivative's rows in runs/signoff.csv were written again
+from its final closure database (MD5 2a13d3d19ced4d62d75b5690722c7add) by
+`signoff run signoff/igloo_ifu_square.toml --record` in a run of its own,
+which ended SIGNOFF PASS (29 checks) with setup +0.0761 ns, where the third
+attempt's rows had given +0.1010. It started at commit 001feb5, and the
+loops and alias programs changed to those of 077f95f while it ran, which
+moves none of the recorded figures (the bench's come from the workload,
+calls and pointers runs). Until then the rows were the third attempt's
+(commit 37d32b2), against which this run's record matched 23 of 23 items.
