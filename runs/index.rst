@@ -451,6 +451,26 @@ stage of that run.
      - 0
      - 911,598
      - 54.14%
+   * - full12
+     - 10a4ec2
+     - release run repeated on a new machine: base and ECO to sign-off (databases as full11)
+     - +0.095 / +0.043
+     - 0.00
+     - +0.079 / +0.056
+     - 0
+     - 0
+     - 910,598 (base)
+     - 54.16%
+   * - full12
+     - 10a4ec2
+     - square derivative to release sign-off (databases as full11)
+     - +0.076
+     - 0.00
+     - +0.048
+     - 0
+     - 0
+     - 911,598
+     - 54.14%
 
 The real1 and real3 figures are the placement reports of those runs, and the
 real1 WNS is before setup repair. The full1 clock tree row is the flow's
@@ -475,7 +495,79 @@ release bars on databases identical to full6's. The full7 square2 rows are
 the flow's stage hooks, and the routed row the closure script's reading
 before its repairs, on sign-off's parasitics; its placement is square1's. The
 square3 row is sign-off's, in a run that failed only its port skew. The
-full8 to full11 rows are their release sign-offs' figures.
+full8 to full12 rows are their release sign-offs' figures.
+
+Releases
+--------
+
+Each release is the commit whose README first states that release's
+sign-off result. Every release run was `make signoff NUM_CORES=8` on a
+clean checkout, in an empty build folder, from 1.1 on with
+`SIGNOFF_FLAGS=--release` beside the lock. From full5 on, every release run
+rebuilt the base's and the ECO's databases identical by MD5 to full4's,
+closure4's and eco4's, and from full8 on the derivative's to full8's, except
+the global-route databases, which differ between runs while the routed ones
+are equal (the run records give each comparison).
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - run
+     - what changed
+     - sign-off
+   * - 1.0
+     - ed3f53f
+     - full5, on 8d3e4a4
+     - the frozen RTL (commit 0123e50) through the base flow, the closure
+       stage, the ECO and both sign-offs with the project checks in one
+       command (3 h 24 min); views built and read back
+     - not signed off: SIGNOFF OPEN in the run, on the mutant bar alone;
+       with the release bars, applied afterwards from the project's
+       checkout, SIGNOFF FAIL on the mutant bar alone (25 of 30 against 26),
+       the base's other 29 checks and the ECO's other 30 passing
+   * - 1.1
+     - fc345e3
+     - full6, on 2959f73, then 7f901b5
+     - the resets run checks the configuration word's window after a ring
+       reset alone, which catches a flag synchronizer without reset on its
+       first stage; `SIGNOFF_FLAGS`; `make gds-compare`; a bench without
+       per-cycle real variables (7f901b5)
+     - SIGNOFF PASS: base 30, ECO 31 (mutants 26 of 30). The idle-ratio
+       checks failed in the first invocation, on real variables in the
+       activity dumps, and every project check passed in a second one after
+       the bench fix, which rebuilt nothing
+   * - 1.2
+     - b66341a
+     - full8, on 4a0ce5c
+     - the square derivative, with its fourth change (its closure stage
+       splits clock nets for register pins alone), in `make signoff`
+     - SIGNOFF PASS: base 30, ECO 31, derivative 30, every project check
+       passing in one invocation; mutant 35 survived the derivative's draw,
+       since no bench program reached above 2 MB
+   * - 1.3
+     - 1783ce9
+     - full9, on 57b0f87, then c3d1141
+     - the bench's high address window (address bits 21 to 31), which
+       catches mutant 35, and `make address-reach`
+     - SIGNOFF PASS: base 30, ECO 31, derivative 30. The derivative's idle
+       ratio and its fault run stopped in the power tool's VCD reader on a
+       bench real; they passed in a second invocation after c3d1141, which
+       drops the reals from the dumps
+   * - 1.4
+     - 9a95e21
+     - full11, on 23879d9
+     - the idle ratio judged at the slow corner with each corner's Liberty
+       and SPEF; the three sign-offs run one after another
+     - SIGNOFF PASS: base 30, ECO 31, derivative 30, every project check
+       passing in one invocation (2 h 8 min); 27 of 30 mutants in each draw
+
+Run full12 repeated release 1.4's run on a new machine, on commit 10a4ec2
+(documents changed only), and rebuilt every database equal to full11's by
+MD5, again with SIGNOFF PASS on all three configurations and every project
+check passing; its mutant draws gave 26 of 30, since the proof of mutant 34
+did not finish there.
 
 Records
 -------
@@ -503,3 +595,4 @@ Records
    full9
    full10
    full11
+   full12
