@@ -62,6 +62,12 @@ The transition limits in brackets are the worst pin's own (a macro input's
 idle ratio at slow 3.90%, 3.89% and 3.64% (typical and fast 3.77%, 3.76%
 and 3.51%), with the same microwatt figures as full11.
 
+After the run, the final databases were read in OpenROAD and their
+instances counted, leaving out the fill cells and the nine macros: 47,990
+standard cells for the base, 48,132 for the ECO and 47,922 for the
+derivative, antenna diodes included (124, 132 and 95). These equal the
+placed counts that the README had carried since closure4, eco4 and full8.
+
 Mutant draws
 ------------
 

@@ -13,7 +13,7 @@ with 60 ps of hold uncertainty and a 0.8 ns transition limit. A derivative,
 ![base revision's final layout](runs/full5.png)
 
 The base's final layout (2,352.48 by 1,470.42 um) from run full5's closure
-database, which every release run since, full11 and full12 included, rebuilt
+database, which every release run since and the repeat full12 rebuilt
 identical by MD5: data ways on the north and south edges, tag ways and the
 BTB inside them, the next-fetch logic in the central band.
 
@@ -56,16 +56,18 @@ release and run.
 | mutants | 26 of 30 (85%), 14 of 20 in control | 27 of 30 (26 in full12), 20 of 20 in control | the same | the same |
 | coverage | 90% of lines and branches | 99.6% of lines, 99.2% of branches | same | same |
 
-Setup at slow, hold, the recorded figures (cell area, synthesized cells,
-power, the ECO's touched share and the bench's figures), the idle ratio, scan
-and the mutant draws are full11's. Its full reports were not kept, so the
-other figures that sign-off and the project checks print are read from
-full12's on the same databases. The placed cell counts come from runs
-closure4, eco4 and full8, the ECO's added and resized cells from eco4, and
-the extra DRC rules from closure4, eco4 and the derivative's closure stage
-run beside full8, each on a database equal by MD5 to the release's. Power
-figures are estimates (typical corner, zero-delay activity). Bench figures
-come from the frozen RTL and hold on every configuration's netlist.
+Setup at slow, hold, the idle ratio and the mutant draws are full11's, as
+are the recorded figures of runs/signoff.csv (cell area, synthesized cells,
+power, the ECO's touched share, the bench's figures), which its record
+check matched. Its full reports were not kept, so the other figures that
+sign-off and the project checks print are read from full12's on the same
+databases, and the placed cell counts were counted on them (standard cells
+without fill, antenna diodes included). The ECO's added and resized cells
+come from eco4, and the extra DRC rules from closure4, eco4 and the
+derivative's closure stage run beside full8, each on a database equal by
+MD5 to the release's. Power figures are estimates at the typical corner.
+Bench figures come from the frozen RTL and hold on every configuration's
+netlist.
 
 ### Square derivative
 
@@ -94,10 +96,10 @@ repository. The test command is `make test`, which CI runs.
 | `make eco`, `make eco-gds` | the ECO revision from the base's final (closure) database |
 | `make square-TARGET` | any target for the derivative, in `build/igloo_ifu_square` |
 | `make views`, `make views-check` | each revision's hand-off views (GDS, LEF, Liberty and SPEF at slow and fast, netlists, SDC per mode), and their read-back in fresh sessions |
-| `make project-checks` | scan shift, the reset check, utilization and hold-buffer share, the idle ratio and the slew window, each also on a bad input, on the database that `FINAL_ODB` names (`make signoff` names the closure stage's, whose corner SPEF files the idle ratio needs) |
+| `make project-checks` | scan shift, the reset check, utilization and hold-buffer share, the idle ratio and the slew window, each also on a bad input, on the database that `FINAL_ODB` names (`make signoff` names the closure stage's, whose corner SPEF files the idle ratio needs); the reset check reads the RTL |
 | `make signoff-extra-drc EXTRA_DRC_VARIANT=closure` (or `eco`) | the kit's extra DRC rules on a revision's final GDS |
 | `make gds-compare GDS_B=FILE`, `make gds-compare-fault` | a GDS against the base's final one, shape by shape; the fault run must fail on the base against the ECO |
-| `make address-reach`, `make clock-report` | address bits that the bench never toggles; insertion and skew by clock group |
+| `make address-reach`, `make clock-report` | address bits that the bench never toggles; insertion and skew by root gate, and hold buffers on macro inputs |
 
 ## Layout of the repository
 
@@ -124,7 +126,7 @@ No sign-off item is open (signoff/pending is empty). What remains:
 - Sixteen of the 87 fetch address registers keep one or two of bits 4, 6 and
   8 untoggled in single BTT entries (the plan's section Address reach).
 - The global-route databases differ by MD5 between release runs, while the
-  routed databases made from them are equal. The guide files are equal, and
+  routed databases made from them are equal. The base's guide file is equal, and
   the run record full9 traces the difference to the length of a stored list
   of object ids whose content was not identified.
 
@@ -142,7 +144,7 @@ No sign-off item is open (signoff/pending is empty). What remains:
 - Clock nets over the slew limit are split after routing by a threshold
   resting on two nets, and the ECO's wire estimate is not calibrated (the
   plan's sections Clock tree and ECO revision).
-- Power comes from zero-delay activity, resistance is not scaled per corner,
-  and the fast corner pairs the SRAMs' -55 C view with the cells' -40 C one
-  (the integration notes, sections Standby and active power and Hand-off
-  views).
+- The idle and standby power comes from zero-delay activity, resistance is
+  not scaled per corner, and the fast corner pairs the SRAMs' -55 C view
+  with the cells' -40 C one (the integration notes, sections Standby and
+  active power and Hand-off views).
