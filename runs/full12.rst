@@ -128,3 +128,6 @@ end, after the derivative's checks         17:49
 Every step took longer than in full11 (2 h 8 min in all). CI shared the
 machine for the first 13 minutes, and the rest of the difference was not
 traced.
+
+CI (`.ci/run` from a clean clone with an empty HOME) passed, 6 of 6 steps,
+in 377 s on commit 8c31e51, with the machine otherwise idle.
