@@ -708,11 +708,14 @@ class FetchUnit:
             write = self.tag_writes[way]
             if self.tag_write is not None and self.tag_write[0] == way:
                 _, index, value = self.tag_write
-                self.tag_writes[way] = TagWrite(index, value)
-                if write is not None and not (fetch is not None and fetch.way in (None, way)) \
-                        and fill != way:
+                written = write is not None and not (fetch is not None and fetch.way in (None, way)) \
+                    and fill != way
+                if written:
                     self.cache.tags[write.index][way].next_way = write.value
                     self._note(cycle, "T", way)
+                # The new write keeps the age of the one that it replaces.
+                age = write.age if write is not None and not written else 0
+                self.tag_writes[way] = TagWrite(index, value, age=age)
                 continue
             if write is None:
                 continue

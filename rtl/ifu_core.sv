@@ -82,6 +82,7 @@ module ifu_core #(
   logic [8:0]  update_gshare_index;
   logic [2:0]  update_ras_ptr;
   logic        invalidate_request;
+  logic        invalidate_flush;
 
   // CONTROL
   logic        walk_start;
@@ -273,15 +274,20 @@ module ifu_core #(
     .update_gshare_index    (update_gshare_index),
     .update_ras_ptr         (update_ras_ptr),
     .invalidate_request     (invalidate_request),
+    .invalidate_flush       (invalidate_flush),
     .walk_start             (walk_start)
   );
 
   // FLUSH AND BLOCK
-  // A registered redirect, an invalidate or WFI discards the queue and every fetch in flight.
-  // Nothing is handed from the free clock to the gated ones while their gates are shut,
-  // because the gate enables follow the requests by a cycle.
-  assign walk_start = invalidate_request && !walk_active && clocks_running;
-  assign flush      = redirect_arrived || invalidate_request || wfi_request;
+  // A registered redirect, an execute or reset invalidate or WFI discards the queue and
+  // every fetch in flight. Nothing is handed from the free clock to the gated ones while
+  // their gates are shut, because the gate enables follow the requests by a cycle.
+  // A ring invalidate only blocks issue: the fetches in flight go on to the queue, the
+  // refill replay or the held address, and its walk starts once F1 and F2 are empty,
+  // so fetch goes on from there after the walk and decode keeps taking the queue.
+  assign walk_start = invalidate_request && !walk_active && clocks_running
+                   && (invalidate_flush || !(f1_valid || f2_valid));
+  assign flush      = redirect_arrived || invalidate_flush || wfi_request;
   assign block      = walk_active || invalidate_request || wfi_request || !clocks_running;
 
   // UPDATE DECODE
@@ -594,7 +600,7 @@ module ifu_core #(
     .clk                    (clk_predict),
     .rst_n                  (rst_n),
     .cfg_loop_filter_enable (cfg_loop_filter_enable),
-    .flush                  (flush),
+    .flush                  (flush || walk_start),   // a walk clears the BTB that the BTT stands for
     .base_packet            (base_packet),
     .base_next_trained      (base_next_trained),
     .f2_next_trained        (f2_next_trained),
@@ -673,6 +679,7 @@ module ifu_core #(
     .miss_pointer_way     (f2_pointer_way),
     .flush                (flush),
     .redirect_arrived     (redirect_arrived),
+    .redirect_taken       (redirect_taken),
     .walk_start           (walk_start),
     .replay_pending       (replay_pending),
     .replay_pc            (replay_pc),

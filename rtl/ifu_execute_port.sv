@@ -38,7 +38,8 @@ module ifu_execute_port (
   output logic [2:0]  update_ras_ptr,
 
   // INVALIDATE
-  output logic        invalidate_request,
+  output logic        invalidate_request,   // a walk is due
+  output logic        invalidate_flush,     // the walk is an execute or reset one, which discards fetch
   input  logic        walk_start
 );
 
@@ -47,6 +48,7 @@ module ifu_execute_port (
   logic [31:1] hold_pc;
   logic        invalidate_port;
   logic        invalidate_held;
+  logic        flush_held;
 
   // PORT REGISTERS
   // An update that arrives while the gated clocks are stopped waits here until they run.
@@ -110,14 +112,19 @@ module ifu_execute_port (
   end
 
   // INVALIDATE REQUEST
-  // The held request comes out of reset set, so every core reset starts a walk.
+  // The held requests come out of reset set, so every core reset starts a walk
+  // that discards fetch. A ring request alone starts a walk without discarding
+  // the queue, so fetch goes on after it.
   assign invalidate_request = invalidate_port | ring_invalidate | invalidate_held;
+  assign invalidate_flush   = invalidate_port | flush_held;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       invalidate_held <= 1'b1;
+      flush_held      <= 1'b1;
     end else begin
       invalidate_held <= invalidate_request & ~walk_start;
+      flush_held      <= invalidate_flush & ~walk_start;
     end
   end
 

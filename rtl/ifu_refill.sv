@@ -22,7 +22,8 @@ module ifu_refill (
   input  logic [7:0]      miss_pointer_index,
   input  logic [1:0]      miss_pointer_way,
   input  logic            flush,                // redirect, invalidate or WFI
-  input  logic            redirect_arrived,
+  input  logic            redirect_arrived,     // free clock, lost while the gates are shut
+  input  logic            redirect_taken,       // fetch takes the redirect, clocks running
   input  logic            walk_start,
 
   // REPLAY
@@ -132,11 +133,13 @@ module ifu_refill (
     end
   end
 
+  // A redirect ends the service. Its arrival pulse comes from the free clock and is
+  // lost when it arrives in WFI with the gates shut, so the take ends it as well.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line_serving <= 1'b0;
       line_address <= '0;
-    end else if (redirect_arrived || walk_start || (miss_valid && !busy)) begin
+    end else if (redirect_arrived || redirect_taken || walk_start || (miss_valid && !busy)) begin
       line_serving <= 1'b0;
     end else if (burst_done && done_error && !no_allocate && !(walk_start && burst_open)) begin
       line_serving <= 1'b1;
@@ -175,7 +178,8 @@ module ifu_refill (
   end
 
   // REPLAY
-  // A miss that meets a busy refill waits for it and is then fetched again.
+  // A miss that meets a busy refill waits for it and is then fetched again. A ring
+  // walk that drops a line write still due lets the waiting miss be fetched again.
   assign want_now = miss_valid || (replay_want && !flush);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -185,7 +189,7 @@ module ifu_refill (
     end else if (flush) begin
       replay_want    <= 1'b0;
       replay_pending <= 1'b0;
-    end else if ((burst_done && (done_error || no_allocate)) || line_written) begin
+    end else if ((burst_done && (done_error || no_allocate)) || line_written || (walk_start && write_request)) begin
       replay_want    <= 1'b0;
       replay_pending <= want_now;
     end else begin

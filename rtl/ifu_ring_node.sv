@@ -187,10 +187,10 @@ module ifu_ring_node (
     end
   end
 
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
-      config_data <= 4'b1111;
-    end else if (send_config) begin
+  // No reset, so that a ring reset cannot change the word while the core may still
+  // load it. It is loaded before every request, the resend after a reset included.
+  always_ff @(posedge ring_clk) begin
+    if (send_config) begin
       config_data <= config_word;
     end
   end

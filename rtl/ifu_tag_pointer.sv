@@ -28,7 +28,8 @@ module ifu_tag_pointer (
   logic [3:0]      aged_way;
 
   // PENDING WRITES
-  // A newer write for a way replaces the older one, and a fill of the same line drops it.
+  // A newer write for a way replaces the older one and keeps its age, so that writes
+  // replaced again and again still come due. A fill of the same line drops it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending             <= '0;
@@ -43,7 +44,9 @@ module ifu_tag_pointer (
           pending[w]             <= 1'b1;
           pending_set[w]         <= write_set;
           pending_pointer_way[w] <= write_pointer_way;
-          age[w]                 <= '0;
+          if (!pending[w] || written[w]) begin
+            age[w] <= '0;
+          end
         end else if (written[w]) begin
           pending[w] <= 1'b0;
         end else if (fill_valid && fill_way == 2'(w) && fill_set == pending_set[w]) begin

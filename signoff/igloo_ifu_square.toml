@@ -92,7 +92,7 @@ reason = "acknowledge levels of the four-phase handshakes, and the flag that rst
 scheme = "qualified"
 from = ["u_ring_node.config_data[*]_reg"]
 to = ["u_bridge.config_word[*]_reg"]
-reason = "held by the ring node while the configuration request is up, and loaded in the core only on the synchronized request"
+reason = "loaded on ring_clk with the request's rise and held, with no reset, until the next request; the core loads it only on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
