@@ -179,7 +179,8 @@ module ifu_refill (
 
   // REPLAY
   // A miss that meets a busy refill waits for it and is then fetched again. A ring
-  // walk that drops a line write still due lets the waiting miss be fetched again.
+  // walk that drops the line, as its burst ends or while its write is due, lets the
+  // waiting miss be fetched again at once.
   assign want_now = miss_valid || (replay_want && !flush);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -189,7 +190,8 @@ module ifu_refill (
     end else if (flush) begin
       replay_want    <= 1'b0;
       replay_pending <= 1'b0;
-    end else if ((burst_done && (done_error || no_allocate)) || line_written || (walk_start && write_request)) begin
+    end else if ((burst_done && (done_error || no_allocate)) || line_written
+                 || (walk_start && (write_request || burst_done))) begin
       replay_want    <= 1'b0;
       replay_pending <= want_now;
     end else begin

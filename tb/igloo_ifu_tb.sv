@@ -341,6 +341,16 @@ module igloo_ifu_tb;
   int          line_bursts [ifu_tb_memory_map::LINES];
   bit          error_line_open = 0;
   logic [31:0] error_line;
+  bit          burst_error = 0;              // a beat of the open burst was an error
+  int          line_error_end [ifu_tb_memory_map::LINES];  // last beat of the line's latest error burst
+  int          last_redirect_cycle = -1;     // latest redirect presented before this cycle
+
+  // a ring-started walk: packets fetched before it may still reach decode,
+  // at most a queue's worth, and fetch goes on after it without a redirect
+  int          old_generation_allowance = 0;
+  bit          ring_walk_watch = 0;
+  int          ring_walk_first_cycle = 0;
+  int          ring_walk_first_redirects = 0;
 
   // EVENT COUNTS
   int          transfers = 0;
@@ -358,6 +368,16 @@ module igloo_ifu_tb;
   bit          request_walk_write = 0;       // a BTB write with the next redirect, during a walk
   bit          drive_dropped = 0;            // the update presented will be dropped by a walk
   int          return_misses = 0;
+
+  // passes of a loop whose last line's sequential pointer went stale: the
+  // watched packet's gap after the packet before it, counted once the
+  // watched branch has executed
+  logic [31:0] short_line = '1;
+  int          short_watch = -1;
+  int          short_passes = 0;
+  int          short_slow_passes = 0;
+  logic [31:0] last_transfer_address = '1;
+  int          last_transfer_cycle = 0;
 
   // FIGURES
   int          redirect_latency_max = -1;
@@ -608,6 +628,7 @@ module igloo_ifu_tb;
     logic [31:0] target;
     int line;
     int word;
+    bit old_packet;
     address = {dec_pc, 1'b0};
     target = {dec_pred_target, 1'b0};
     word = ifu_tb_memory_map::word_index(address);
@@ -622,18 +643,34 @@ module igloo_ifu_tb;
     if (dec_pred_taken && no_prediction)
       fail($sformatf("packet at %h predicted taken with predict enable off", address));
     // BTB writes queued when a walk starts, or presented during it, are dropped
-    if (dec_pred_taken && btb_written[address[10:3]] < walk_started)
-      fail($sformatf("packet at %h predicted taken from a BTB entry that a walk has cleared", address));
     if (word < 0) begin
       fail($sformatf("packet outside the program memory at %h", address));
       return;
     end
-    if (line_generation[line] != generation)
+    old_packet = line_generation[line] != generation && line_generation[line] == generation - 1
+              && old_generation_allowance > 0;
+    if (dec_pred_taken && !old_packet && btb_written[address[10:3]] < walk_started)
+      fail($sformatf("packet at %h predicted taken from a BTB entry that a walk has cleared", address));
+    if (old_packet) begin
+      old_generation_allowance--;
+    end else if (line_generation[line] != generation) begin
       fail($sformatf("packet at %h delivered without a burst since the last invalidate or reset", address));
+    end else begin
+      old_generation_allowance = 0;
+      if (ring_walk_watch) begin
+        ring_walk_watch = 0;
+        ring_walk_first_cycle = cycle;
+        ring_walk_first_redirects = redirects_presented;
+      end
+    end
     if (dec_fault) begin
       fault_packets++;
       if (!u_memory.last_error[word])
         fail($sformatf("dec_fault at %h, whose beat was answered OKAY", address));
+      // the line buffer serves an errored line only until the next redirect
+      if (line_error_end[line] <= last_redirect_cycle)
+        fail($sformatf("dec_fault at %h from a burst that ended in cycle %0d, before the redirect of cycle %0d",
+                       address, line_error_end[line], last_redirect_cycle));
     end else begin
       if (u_memory.last_error[word])
         fail($sformatf("packet at %h without dec_fault, whose beat was an error", address));
@@ -689,6 +726,16 @@ module igloo_ifu_tb;
       gap_target = {dec_pred_target, 1'b0};
       gap_source = address;
     end
+
+    // a line whose first packet should follow the one before it at once
+    if (short_watch >= 0 && watch_count[short_watch] > 0 && address == short_line
+        && last_transfer_address == short_line - 32'd8) begin
+      short_passes++;
+      if (cycle - last_transfer_cycle > 1)
+        short_slow_passes++;
+    end
+    last_transfer_address = address;
+    last_transfer_cycle = cycle;
   endfunction
 
   function automatic void measure_gap();
@@ -783,6 +830,12 @@ module igloo_ifu_tb;
     if (axi_rvalid && axi_rready && axi_rresp != 2'd0) begin
       error_line_open = 1;
       error_line = u_memory.burst_address;
+      burst_error = 1;
+    end
+    if (axi_rvalid && axi_rready && axi_rlast) begin
+      if (burst_error && ifu_tb_memory_map::answers(u_memory.burst_address))
+        line_error_end[ifu_tb_memory_map::line_index(u_memory.burst_address)] = cycle;
+      burst_error = 0;
     end
   endfunction
 
@@ -856,6 +909,8 @@ module igloo_ifu_tb;
     held_fault = dec_fault;
     held_prediction = {dec_pred_taken, dec_pred_slot, dec_pred_target, dec_pred_gshare_index, dec_pred_ras_ptr};
     withdraw_allowed = ex_redirect_valid || ex_invalidate || ex_wfi || ring_withdraw_window;
+    if (ex_redirect_valid)
+      last_redirect_cycle = cycle;
   endfunction
 
   // CLOCK EDGE
@@ -1236,6 +1291,7 @@ module igloo_ifu_tb;
     for (int i = 0; i < ifu_tb_memory_map::LINES; i++) begin
       line_generation[i] = 0;
       line_bursts[i] = 0;
+      line_error_end[i] = -1;
     end
     for (int i = 0; i < 256; i++)
       btb_written[i] = -1000;
@@ -1461,6 +1517,10 @@ module igloo_ifu_tb;
     u_memory.latency = 5;
     probe_gap_pc = 32'h0000_d010;
     watch_pc[0] = 32'h0000_e804;
+    // the jump of the tenth evicting line, which starts the short loop's second run
+    watch_pc[1] = 32'h0002_9230;
+    short_watch = 1;
+    short_line = 32'h0001_7230;
     counter_at_branch(0, 6, 3, stale_before);
     counter_at_branch(0, 10, 3, stale_after);
     wait_done();
@@ -1476,12 +1536,27 @@ module igloo_ifu_tb;
     for (int move = 2; move >= 1; move--)
       if (probe_gaps[probe_gaps.size() - move] - trained != 2)
         fail($sformatf("a stale pointer cost %0d cycles at decode", probe_gaps[probe_gaps.size() - move] - trained));
+    // The short loop at the end of the program runs a second time with its
+    // last line moved to another way, so the third line's sequential pointer
+    // is stale and the loop reads that line's way in every cycle. The pointer
+    // write has waited 16 fetches within two passes, so a pass that already
+    // read the old pointer may still replay, and three passes at most see the
+    // last line's first packet late at decode.
+    $display("pointers: %0d of %0d passes of the short loop's second run replayed its last line",
+             short_slow_passes, short_passes);
+    if (short_passes < 38)
+      fail($sformatf("only %0d passes of the short loop's second run were measured", short_passes));
+    if (short_slow_passes > 3)
+      fail($sformatf("%0d passes of the short loop replayed a stale pointer, more than three", short_slow_passes));
   endtask
 
   task automatic run_errors();
+    int line;
     ready_stall_percent = 10;
     u_memory.latency = 6;
     u_memory.latency_jitter = 2;
+    // the program's one WFI counts as the second, which wakes while ex_wfi is high
+    wfi_count = 1;
     u_memory.inject(32'h0001_0100, 2'd2, 2'd0);
     u_memory.inject(32'h0001_0200, 2'd0, 2'd2);
     u_memory.inject(32'h0001_0300, 2'd2, 2'd2);
@@ -1490,12 +1565,34 @@ module igloo_ifu_tb;
     u_memory.inject(32'h0001_1000, 2'd3, 2'd3);
     u_memory.inject(32'h0001_1200, 2'd0, 2'd2);
     u_memory.inject(32'h0001_2000, 2'd3, 2'd0);
+    u_memory.inject(32'h0001_9010, 2'd2, 2'd0);
+
+    // A WFI in the line at 0x19000 while the burst of the next line is open.
+    // That burst ends with an error in WFI, and the wake redirect is presented
+    // while ex_wfi is still high. The redirect ends the line buffer's service,
+    // so the line is fetched again and its packet carries the new burst's
+    // response, OKAY; the decode check fails a fault served from a burst that
+    // ended before the latest redirect.
+    while (true_pc[31:12] != 20'h0_0019 && !program_done)
+      @(negedge clk);
+    u_memory.latency = 20;
+    u_memory.latency_jitter = 0;
+    while (!ex_wfi && !program_done)
+      @(negedge clk);
+    if (!(u_memory.burst_open && u_memory.burst_address[31:4] == 28'h000_1901))
+      fail("the burst of the line after the WFI is not open when ex_wfi rises");
     wait_done();
-    $display("errors: %0d error beats, %0d fault packets, %0d retries", u_memory.error_beats, fault_packets, fault_retries);
-    if (u_memory.injections_used != 8)
-      fail($sformatf("only %0d of 8 error bursts were issued", u_memory.injections_used));
+    line = ifu_tb_memory_map::line_index(32'h0001_9010);
+    $display("errors: %0d error beats, %0d fault packets, %0d retries, %0d bursts of the line after the WFI",
+             u_memory.error_beats, fault_packets, fault_retries, line_bursts[line]);
+    if (u_memory.injections_used != 9)
+      fail($sformatf("only %0d of 9 error bursts were issued", u_memory.injections_used));
     if (fault_retries < 7)
       fail($sformatf("only %0d faulting packets reached execute", fault_retries));
+    if (wfi_count != 2)
+      fail("the WFI was not served");
+    if (line_bursts[line] < 2)
+      fail("the line whose burst ended with an error in WFI was not fetched again after the wake redirect");
   endtask
 
   logic [31:0] open_lines [$];
@@ -1831,6 +1928,38 @@ module igloo_ifu_tb;
     cycles(50);
     expect_config(8'h0f);
 
+    // A ring reset that falls after the core's synchronizer has taken a
+    // configuration request, one or two clk edges after the ring edge that
+    // raised it, so before the core loads the word. The node holds the word
+    // through the reset, and the core takes it and keeps it until the node
+    // sends the defaults after the release. The word 06 turns predictions off.
+    for (int edge_index = 1; edge_index <= 2; edge_index++) begin
+      expect_predictions(1);
+      u_ring.loss_allowed = 1;
+      fork
+        u_ring.send_frame(WRITE_CONFIG, NODE, 8'h06, status, data);
+        begin
+          // byte 2 meets the third rising edge, and the word leaves two edges later
+          @(negedge ring_clk);
+          repeat (5) @(posedge ring_clk);
+          repeat (edge_index) @(posedge clk);
+          #(period_ns * 0.5);
+          u_ring.ring_rst_n = 1'b0;
+        end
+      join
+      u_ring.loss_allowed = 0;
+      cycles(30);
+      no_prediction = 1;
+      mark = executed_halfwords;
+      repeat (40) @(posedge ring_clk);
+      if (executed_halfwords == mark)
+        fail("fetch stopped during a ring reset");
+      no_prediction = 0;
+      u_ring.release_reset();
+      cycles(100);
+      expect_config(8'h0f);
+    end
+
     // redirects during the reset walk, the later replacing the earlier
     core_reset(8, 0);
     cycles(60);
@@ -1884,6 +2013,72 @@ module igloo_ifu_tb;
     redirect_count = redirects_presented - redirect_count;
     burst_count = bursts_seen - burst_count;
     snapshot_counters();
+  endtask
+
+  // Ring invalidates while the loop at the end of the ring program runs from
+  // the cache. A ring-started walk must not stop fetch: decode gets the rest of
+  // the stream in order, which the execute model checks halfword by halfword,
+  // and a packet from a line fetched after the walk must arrive within 1000
+  // cycles. In the first four rounds the loop is trained, so no packet fetched
+  // before the walk brings a redirect, and that first packet must come with no
+  // redirect presented since the command. The loop needs a few mispredicted
+  // passes after each walk before gshare predicts its branch, so these rounds
+  // wait for a thousand halfwords. Decode is held across the command in every
+  // second round, so that a full queue fetched before the walk reaches decode
+  // after it. The later rounds send the command 1 to 36 cycles after the first
+  // packet of the previous walk, while the loop's lines are being fetched
+  // again, with the memory's latency between 5 and 9 cycles and the ring edges
+  // moved against clk by a stretch each time, so that walks meet open bursts,
+  // ending bursts and line writes; a packet fetched before such a walk may
+  // bring a redirect for the untrained loop branch.
+  task automatic ring_walk_rounds();
+    logic [31:0] data;
+    int redirects_before;
+    int mark;
+    int saved_stall;
+    int saved_gap;
+    int saved_latency;
+    saved_stall = int'(ready_stall_percent);
+    saved_latency = int'(u_memory.latency);
+    saved_gap = int'(u_ring.gap_percent);
+    while (!(true_pc >= 32'h0001_6000 && true_pc < 32'h0001_60a0) && !program_done)
+      @(negedge clk);
+    ready_stall_percent = 0;
+    u_ring.gap_percent = 0;
+    u_memory.latency = 9;
+    for (int round = 0; round < 44; round++) begin
+      if (round < 4) begin
+        wait_halfwords(round == 0 ? 1500 : 1000);
+      end else begin
+        ring_stretch_ps = 1300;
+        u_memory.latency = 5 + round % 5;
+        cycles(7 * (round % 6) + 1);
+      end
+      between_edges();
+      if (round % 2 == 1)
+        pause = 1;
+      redirects_before = redirects_presented;
+      ring_command(RING_INVALIDATE, 8'h00, DONE, data);
+      generation++;
+      walk_started = cycle;
+      old_generation_allowance = 4;
+      ring_walk_watch = 1;
+      between_edges();
+      pause = 0;
+      mark = cycle;
+      while (ring_walk_watch && cycle < mark + 1000 && !program_done)
+        @(negedge clk);
+      if (program_done)
+        fail("the program ended inside a ring-started walk");
+      if (ring_walk_watch)
+        fail($sformatf("no packet from a line fetched after the ring-started walk within 1000 cycles of round %0d", round));
+      if (round < 4 && ring_walk_first_redirects != redirects_before)
+        fail($sformatf("fetch needed a redirect to go on after the ring-started walk of round %0d", round));
+    end
+    $display("ring: 44 ring-started walks in a running loop, fetch went on after each");
+    ready_stall_percent = saved_stall;
+    u_ring.gap_percent = saved_gap;
+    u_memory.latency = saved_latency;
   endtask
 
   task automatic run_ring();
@@ -1942,6 +2137,8 @@ module igloo_ifu_tb;
     if (data != 0 || transfer_count == 0)
       fail($sformatf("counter 0 moved to %0d with counters disabled", data));
     write_config(8'h0f);
+
+    ring_walk_rounds();
 
     // core-in-reset status while the core is held in reset
     @(posedge clk);
@@ -2008,6 +2205,7 @@ module igloo_ifu_tb;
       run_alias();
     else if (test_name == "ring")
       run_ring();
+
     else
       fail({"unknown test ", test_name});
 

@@ -739,6 +739,28 @@ def pointers():
     program.label("continue_stale")
     program.jump("pending_lines")
     program.label("pending_done")
+    program.jump("short_loop")
+
+    # A loop of four lines in one way (sets 0x20 to 0x23, used by nothing else
+    # here), of 16-bit instructions closed by a compressed jump in its last
+    # halfword, run twice. Between the two runs ten lines of the last loop
+    # line's set evict that line, and a jump into it brings it back into
+    # another way, so that the third line's sequential pointer is stale while
+    # the loop runs again from the cache. The evicting jumps share no BTB index
+    # with the loop's branches.
+    program.org(0x00017200)
+    program.label("short_loop")
+    program.cond("short_exit", itertools.cycle([False] * 39 + [True]), compressed=True)
+    program.filler(60, compressed_share=1.0)
+    program.jump("short_loop", compressed=True)
+    program.label("short_exit")
+    program.ijump(["short_evict_0", "end"], compressed=True)
+    for index in range(10):
+        program.org(0x00020230 + index * 0x1000)
+        program.label("short_evict_%d" % index)
+        program.jump("short_evict_%d" % (index + 1) if index < 9 else 0x00017230)
+
+    program.org(0x00018800)
     program.label("end")
     program.filler(32)
     return program.write("start", "end")
@@ -757,6 +779,14 @@ def errors():
     program.org(0x00012000)
     program.filler(8)
     program.filler(0x400)
+    program.jump(0x00019000)
+
+    # A WFI in the second packet of a line, so that the burst of the next line
+    # is open when execute raises ex_wfi.
+    program.org(0x00019000)
+    program.filler(8, compressed_share=0.0)
+    program.wfi()
+    program.filler(4 + 0x40, compressed_share=0.0)
     program.label("end")
     program.filler(32)
     return program.write("start", "end")
@@ -788,6 +818,12 @@ def resets():
             program.call(name)
         program.loop(20, lambda: program.filler(10), compressed=True)
     program.loop(12, iteration)
+    program.jump("walk_loop")
+
+    # A loop of 20 packets that runs from the cache while the ring invalidates it
+    program.org(0x00016000)
+    program.label("walk_loop")
+    program.loop(900, lambda: program.filler(156))
     program.label("end")
     program.filler(32)
     return program.write("start", "end")
@@ -891,6 +927,12 @@ def ring():
             program.call(name)
         program.loop(6, lambda: program.filler(16))
     program.loop(12, iteration)
+    program.jump("walk_loop")
+
+    # A loop of 20 packets that runs from the cache while the ring invalidates it
+    program.org(0x00016000)
+    program.label("walk_loop")
+    program.loop(900, lambda: program.filler(156))
     program.label("end")
     program.filler(32)
     return program.write("start", "end")
