@@ -196,7 +196,8 @@ alone at any time, and the other domain keeps running. In test mode both
 resets come straight from the pins.
 
 - `rst_n` resets the core (`clk`). While it is low the block holds `dec_valid`,
-  `axi_arvalid` and `axi_rready` low and ignores the execute inputs. After the
+  `axi_arvalid` and `axi_rready` low and ignores the execute inputs, also
+  those sampled at the first two `clk` edges after it rises. After the
   release the core walks all 256 sets for 256 cycles, and a redirect presented
   during the walk is held until it ends. The AXI port shares `rst_n` with the
   interconnect. The ring side's configuration word reaches the core at most
@@ -204,7 +205,9 @@ resets come straight from the pins.
   walk, so fetch never runs on the defaults after a core reset alone.
 - `ring_rst_n` resets the ring node (`ring_clk`). While it is low
   `ring_out_valid` stays low and the configuration returns to its defaults.
-  The core keeps fetching on its previous word and takes the defaults 2 to 4
+  A word already on its way to the core arrives unchanged, since the node's
+  transfer register takes no reset. The core keeps fetching on its previous
+  word and takes the defaults 2 to 4
   `clk` periods after the fifth rising `ring_clk` edge after the release, which
   at the nominal clocks is 217 to 283 ns after `ring_rst_n` rises. The node
   counts frame bytes from the end of its reset, so `ring_rst_n` must reset the

@@ -95,12 +95,19 @@ t+1 the queue and every fetch in flight are discarded. A packet taken in cycle t
 itself (with `dec_valid` and `dec_ready` high) is older than the redirect, and
 decode discards it. The new path's first packet is at decode in cycle t+4 when it
 hits in the cache, so the redirect-to-packet latency is four cycles. It is five
-in two cases, never more on a hit:
+in three cases, never more on a hit:
 
-- the redirect targets the second packet of a line whose refill has written
-  only its first packet, and waits for the second write;
-- execute writes to the BTB in two consecutive cycles and the second comes with
-  the redirect, which waits one cycle for the write queue to drain.
+- the redirect targets the second packet of any line in the set of a refill
+  that has written only its first packet, and waits for the second write;
+- the redirect brings a BTB write while the write queue holds two execute
+  writes, and waits one cycle for it to drain;
+- the redirect is presented while `ex_wfi` is high, or in the first cycle f in
+  which it is low, and reaches decode in f+5, because the root clock gates
+  open a cycle after the fall. From f+1 on it takes four cycles.
+
+A redirect takes the arrays ahead of a line write. A redirect to a line whose
+refill has not yet written its first packet misses and is fetched again once
+the line is written.
 
 The redirect is held until fetch takes it. During the reset walk and the
 invalidate walk it waits for the walk to end, with `dec_valid` low. A later
@@ -118,8 +125,9 @@ restores the global history and the return stack pointer from it:
   return address is written again at that position) and minus one for a return.
 
 A redirect without an update keeps the history and the stack pointer. A clear
-update restores the history without a shift and the stack pointer unchanged,
-whatever its type, and trains no gshare counter.
+update restores the history without a shift and the stack pointer to
+`ex_update_ras_ptr`, without a call's or a return's step, whatever its type,
+and trains no gshare counter.
 
 Update
 ~~~~~~
@@ -138,7 +146,8 @@ An update with `ex_update_clear` high writes an invalid entry at index
 halfword, whenever a predicted-taken slot does not end a branch instruction, for
 example when the partial tag aliases the inside of a 32-bit instruction.
 Otherwise the same false hit repeats after the redirect and the core never
-executes that instruction.
+executes that instruction. `ex_update_clear` is valid only together with
+`ex_redirect_valid`.
 
 BTB writes go through a two-entry write queue, written in cycles in which fetch
 does not read the BTB. A full queue, or an entry that has waited 16 fetches,
@@ -154,12 +163,29 @@ Invalidate
 tag entry in all four ways and of every BTB entry. Fetch stops at once: the
 queue and the fetches in flight are discarded and `dec_valid` stays low until
 the walk has ended and a redirect has been taken. Execute sends the redirect for
-the instruction after the fence, which is held until the walk ends. A burst that
-is open when the walk starts completes on AXI and allocates nothing, so no line
-fetched before the request survives it. A request during a walk starts another
-full walk after the current one. Predictors other than the BTB are kept.
-BTB writes that are queued when the walk starts, or that arrive during it, are
-dropped, since the walk clears every entry.
+the instruction after the fence, which is held until the walk ends. Fetch stays
+stopped 257 cycles for each walk, one to start it and 256 to clear the sets:
+after `ex_invalidate` with a redirect in cycle t, the redirect's fetch issues in
+t+258, so a miss puts its address on AXI in t+261, and with a second request
+during the walk the fetch issues in t+515. A burst that is open when the walk
+starts, or that ends as it starts, completes on AXI and allocates nothing, so
+no line fetched before the request survives it. Any number of requests during
+a walk, from either source, start one more walk after it. Predictors other
+than the BTB are kept. BTB writes that are queued when the walk starts, or that
+arrive during it, are dropped, since the walk clears every entry.
+
+A ring invalidate (command 3) starts the same walk without discarding the
+stream, since execute is not told of it. Fetch stops issuing, the fetches in
+flight go on to the queue, or miss and wait for their refill, and the walk
+starts once none is left in flight, a few cycles after the request. Decode
+goes on taking the queue during the walk and after it, so packets fetched
+before the walk, at most four, still reach decode. After the walk fetch goes
+on without a redirect, with the packet that follows the last one queued on the
+predicted path, and fetches its line again. Predictions follow the usual rules
+from the cleared BTB. So decode gets the stream in order, with nothing lost or
+repeated, and sees a stall of about 260 cycles and the misses after it. During
+WFI the stream is already discarded, so fetch waits for the wake redirect as
+usual.
 
 WFI
 ~~~
@@ -196,7 +222,10 @@ most one burst is outstanding. `axi_arvalid` holds with a stable address until
 The refill unit keeps each beat with its response. A line with an error on
 either beat is not allocated. It stays in the line buffer, which serves fetches
 to that line without a lookup or a new burst until the next redirect, and each
-packet's `dec_fault` follows the response of its own beat. A line without an
+packet's `dec_fault` follows the response of its own beat. The redirect ends
+the service when fetch takes it, so also when it arrives during WFI, and a walk
+ends it too. Whether a burst that ends after a redirect serves fetches after
+that redirect from the line buffer is free. A line without an
 error is written to the way that pseudo-LRU picks and fetched again from the
 array (the refill replay).
 
@@ -238,7 +267,8 @@ pointer that should have named it is written (a masked write):
 
 - a tag pointer write waits for a cycle in which its way is not read;
 - a BTB pointer write joins the BTB write queue;
-- a write that has waited 16 fetches takes one fetch cycle;
+- a write that has waited 16 fetches takes one fetch cycle, and a tag pointer
+  write that replaces a pending one for the same way keeps its wait;
 - a refill, the invalidate walk or an execute write to the same set and way, or
   to the same BTB index, drops a pending pointer write.
 
@@ -254,9 +284,9 @@ trace table (BTT, `BTT_DEPTH` entries) with its offset from the loop start, and
 each body packet fetched sets its trained bit. From the next taken loop branch
 the filter runs. The BTB is then not read for trained packets inside the body,
 and their predictions come from the BTT. An untrained packet reads the BTB and
-adds its hit to the BTT. Any redirect, a BTB write to an address in the body, a
-taken branch out of the body, a fall-through past the loop end or a full BTT
-ends filtering.
+adds its hit to the BTT. Any redirect or walk, a BTB write to an address in the
+body, a taken branch out of the body, a fall-through past the loop end or a full
+BTT ends filtering.
 
 A trained packet still reads the BTB when it is fetched as one of these:
 
@@ -306,7 +336,7 @@ command   name               action and answer
 ========= ================== ==============================================
 1         write config       store argument bits 3 to 0 as the configuration
                              word and send it to the core; data 0
-2         read config        data byte 3 is the ring side's configuration word
+2         read config        data is the ring side's configuration word
 3         invalidate         start an invalidate walk in the core; data 0
 4         counter clear      clear all eight counters; data 0
 5         snapshot           copy all eight counters to the snapshot
@@ -347,7 +377,9 @@ The configuration word is eight bits. Bits 7 to 4 read as zero.
 ===== ==================== ======= =================================
 bit   name                 default effect when low
 ===== ==================== ======= =================================
-0     predict enable       1       every packet is predicted not taken
+0     predict enable       1       every packet is predicted not taken, and the
+                                   global history and the return stack change
+                                   only by restores
 1     way pointer enable   1       every fetch enables all four ways
 2     loop filter enable   1       the BTB is read for every fetch
 3     counters enable      1       the counters hold
@@ -404,7 +436,8 @@ These rules of the fetch pipeline decide the counts of events 2, 4, 5 and 6:
   a predicted target. A write that has waited is due in the cycle after the
   sixteenth fetch, counting from the cycle in which it reached its queue.
 - One tag pointer write is pending for each tag way. A newer write for the same
-  way replaces the pending one.
+  way replaces the pending one and keeps its wait, so the sixteen fetches count
+  from the first of them, unless the pending one was written in that cycle.
 - A BTB write whose index (PC[10:3]) lies in the index range of the loop body
   ends training or filtering when it enters the write queue. This holds for the
   pointer write of a four-way target fetch too, so a loop whose branch target
@@ -445,15 +478,22 @@ Reset
 -----
 
 A core reset alone (`rst_n` low with `ring_rst_n` high) keeps `dec_valid`,
-`axi_arvalid` and `axi_rready` low and ignores the execute inputs. After its
-release the core walks all 256 sets to invalidate the tags and the BTB, clears
-the predictors and the counters, and takes the configuration word that the ring
-node sends again. Until that word arrives the core uses the defaults. A redirect
-presented during the walk is held and taken when it ends. The ring keeps
-running, and a counter read during the reset answers core in reset.
+`axi_arvalid` and `axi_rready` low and ignores the execute inputs. The
+predictors (gshare counters, global history, stack pointer) and the counters
+are reset while `rst_n` is low. Execute inputs sampled at the first two rising
+edges of `clk` after `rst_n` rises are ignored. After its release the core walks
+all 256 sets to invalidate the tags and the BTB, and takes the configuration
+word that the ring node sends again. Until that word arrives the core uses the
+defaults. A redirect presented during the walk is held and taken when it ends,
+and its fetch issues 259 cycles after the first rising `clk` edge that samples
+`rst_n` high. An update during the walk trains gshare as usual, and the walk
+drops its BTB write. The ring keeps running, and a counter read during the
+reset answers core in reset.
 
 A ring reset alone keeps `ring_out_valid` low and restores the configuration
-defaults. The core keeps fetching on its current word. The node takes its first
+defaults. The core keeps fetching on its current word. A word that the node
+sent before the reset and that the core has not yet taken still arrives
+unchanged, because the node's transfer register takes no reset. The node takes its first
 byte at the third rising edge of `ring_clk` after `ring_rst_n` rises, and that
 byte is byte 0 of a frame. It sends the default word on the fifth rising edge,
 and the core takes it on the third rising edge of `clk` after that one, or on

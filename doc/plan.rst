@@ -143,7 +143,9 @@ After a four-way fetch resolves its way, the pointer that should have named it
 is written with `A_BM`. A tag pointer write waits for a cycle in which its way
 is not read. A BTB pointer write joins the BTB write queue. Any write that has
 waited 16 fetches takes one fetch cycle, so pointers also get written in code
-that reads the arrays every cycle. A refill, the invalidate walk or an execute
+that reads the arrays every cycle. A tag pointer write that replaces a pending
+one for the same way keeps its wait, so that a write which a short loop queues
+again in every pass, before sixteen fetches have passed, still comes due. A refill, the invalidate walk or an execute
 write to the same set and way, or to the same BTB index, drops the pending
 pointer write, so a new line never inherits the old line's pointer. Returns
 never write the BTB pointer, so returns to alternating call sites keep theirs.
@@ -196,7 +198,7 @@ the BTB and adds its hit to the BTT.
 
 The trained bits for the sequential address and for the BTT target are read in
 F1 and registered, so the loop only selects between them. Filtering ends on
-any redirect, a BTB write into the body, a taken branch out of the body, a
+any redirect or walk, a BTB write into the body, a taken branch out of the body, a
 fall-through past the loop end or a full BTT. Predictions from the BTT equal
 those the BTB would give, so the packet stream is the same with the filter on
 or off.
@@ -220,11 +222,27 @@ pseudo-LRU picks and fetched again from the array (the refill replay).
 A line with an error on either beat is not allocated. It stays in the line
 buffer, which serves fetches to that line without a lookup or a new burst until
 the next redirect, and each packet's `dec_fault` follows its own beat. Without
-this the refill replay would miss again and issue the same burst forever.
+this the refill replay would miss again and issue the same burst forever. The
+service ends when fetch takes a redirect, on the refill clock, because the
+execute port's arrival pulse comes from the free clock and is lost when a
+redirect arrives in WFI after the refill gate has shut. A walk ends it too.
 
 The invalidate walk clears the valid bits of all 256 sets in every tag way and
-in the BTB, one set a cycle. A burst that is open when a walk starts completes
-on AXI and allocates nothing, so no line fetched before a fence survives it.
+in the BTB, one set a cycle. A burst that is open when a walk starts, or that
+ends as it starts, completes on AXI and allocates nothing, so no line fetched
+before a fence survives it.
+
+An execute or reset walk discards the queue and every fetch in flight, and
+fetch waits for a redirect. A ring walk cannot: execute is not told of it and
+sends no redirect. The ring's request only blocks issue. The fetches in F1 and
+F2 go on to the queue, to a refill replay or to the held next address as in
+any stall, and the walk starts once F1 and F2 are empty, so that no array read
+is in flight when the walk writes. The queue is kept and decode goes on taking
+it. When the walk ends, F0 picks the replay or the held address as usual, and
+the stream goes on where it stopped. The walk returns the loop filter to idle,
+since its BTT stands for the BTB entries that the walk clears, and a walk that
+drops a line (its burst ending as the walk starts, or its write still due)
+releases the waiting miss for its replay at once.
 
 Floorplan
 ---------
@@ -490,9 +508,10 @@ returns the handshakes to idle, so no outcome depends on the parity of earlier
 requests.
 
 Full scan uses one chain group per clock, stitched by location. Chains 0 to 6
-are on `clk` and chain 7 on `ring_clk`, so the `clk` chains hold about 860
-flops each and a shift load takes about 43 us at 20 MHz. No chain ends on a
-synchronizer's first stage.
+are on `clk` and chain 7 on `ring_clk`. The integration notes (section Scan)
+give the delivered chain lengths; the estimate made here before synthesis, 860
+flops a `clk` chain and a shift load of 43 us at 20 MHz, was low. No chain ends
+on a synchronizer's first stage.
 
 Resets
 ------
@@ -502,10 +521,11 @@ synchronizer on its own clock. In test mode both come straight from the pins.
 No port accepts a transfer while the logic behind it is in reset.
 
 A core reset alone holds `dec_valid`, `axi_arvalid` and `axi_rready` low and
-ignores the execute inputs. After release the core walks all 256 sets to
-invalidate the tags and the BTB, resets the predictors (gshare counters to
-weakly not-taken, history and stack pointer to zero) and clears the counters.
-A redirect that arrives during the walk is held and taken when the walk ends.
+ignores the execute inputs. The predictors (gshare counters to weakly
+not-taken, history and stack pointer to zero) and the counters are reset while
+`rst_n` is low. After release the core walks all 256 sets to invalidate the
+tags and the BTB. A redirect that arrives during the walk is held and taken
+when the walk ends.
 The ring keeps running, and a counter read during the reset answers with the
 core-in-reset status and zero data.
 
@@ -518,7 +538,10 @@ A ring reset alone holds `ring_out_valid` low and restores the configuration
 defaults on the ring side. The core keeps fetching on its current word and
 takes the default word when the ring node sends it after release. The
 snapshot registers take no reset, so a core reset cannot clear them under a
-ring read.
+ring read. The ring node's configuration transfer register takes no reset
+either. It is loaded from the configuration word with each request, the
+resend after a reset included, so a ring reset cannot change a word that the
+core may still load on a request that its synchronizer has already taken.
 
 Configuration word after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1029,8 +1052,15 @@ calls       R3, R4           calls from alternating sites with no stale replay
                              falling to zero in a loop that is never filtered,
                              and calls and returns between the windows
 pointers    R5, R13          a refill of the pointed-to way with a pointer
-                             write pending, and the stale-pointer penalty
-errors      R8               SLVERR and DECERR on each beat alone and on both
+                             write pending, the stale-pointer penalty, and
+                             four-line loops, one in each way, whose last
+                             line comes back into another way: exactly three
+                             passes replay before the pointer write comes due
+errors      R8               SLVERR and DECERR on each beat alone and on both,
+                             and a burst that ends with an error in WFI before
+                             a wake redirect presented with `ex_wfi` high: no
+                             fault may come from a burst that ended before the
+                             latest redirect
 invalidate  R9, R10, A2      `ex_invalidate` with a burst open at each beat,
                              then a fetch of that line must miss, and
                              redirects during the walk and during a refill
@@ -1038,9 +1068,11 @@ resets      R6, R10, A2, A3  each reset alone in mid-traffic, after odd and
                              even numbers of writes and invalidates, during a
                              counter read, a core reset shorter than a
                              `ring_clk` period, a redirect during the walk, an
-                             access in the first cycle after each reset, and
-                             the default word's window after a ring reset
-                             alone at three phases of `ring_clk`
+                             access in the first cycle after each reset, the
+                             default word's window after a ring reset alone at
+                             three phases of `ring_clk`, and a ring reset one
+                             or two `clk` edges after a configuration request
+                             rose, which must not change the word taken
 wfi         R7               every ring command and `dec_ready` pulses during
                              WFI, then wake-up at a redirect
 alias       A1, A2           a BTB entry that aliases the inside of a 32-bit
@@ -1048,8 +1080,12 @@ alias       A1, A2           a BTB entry that aliases the inside of a 32-bit
                              in the redirect's own cycle, and for each of
                              address bits 21 to 31 two resident lines of one
                              set whose tags differ in that bit alone
-ring                         frames for this node and others, every command,
-                             busy status and each configuration bit
+ring                         frames for this node and others, every command
+                             and each configuration bit (not the busy status,
+                             which no run provokes), then 44
+                             ring invalidates in a running loop, some meeting
+                             open bursts, ending bursts and line writes, after
+                             each of which fetch must go on with no redirect
 =========== ================ ===================================================
 
 All runs together stay under 40 seconds.

@@ -369,13 +369,12 @@ module igloo_ifu_tb;
   bit          drive_dropped = 0;            // the update presented will be dropped by a walk
   int          return_misses = 0;
 
-  // passes of a loop whose last line's sequential pointer went stale: the
-  // watched packet's gap after the packet before it, counted once the
-  // watched branch has executed
-  logic [31:0] short_line = '1;
-  int          short_watch = -1;
-  int          short_passes = 0;
-  int          short_slow_passes = 0;
+  // passes of four loops whose last line's sequential pointer went stale:
+  // the gap at decode between that line's first packet and the packet before
+  // it, counted once the branch watched at index 4 + loop has executed
+  logic [31:0] short_line [4] = '{'1, '1, '1, '1};
+  int          short_passes [4] = '{0, 0, 0, 0};
+  int          short_slow_passes [4] = '{0, 0, 0, 0};
   logic [31:0] last_transfer_address = '1;
   int          last_transfer_cycle = 0;
 
@@ -426,8 +425,8 @@ module igloo_ifu_tb;
   bit          window_log_taken [WINDOW_LOG_MAX];
 
   // branch counts by address, for run triggers
-  logic [31:0] watch_pc [4];
-  int          watch_count [4];
+  logic [31:0] watch_pc [8];
+  int          watch_count [8];
 
   // packet stream record, for runs that compare two passes
   bit          recording = 0;
@@ -543,7 +542,7 @@ module igloo_ifu_tb;
           fail($sformatf("trace gives length %0d at %h", trace_length[trace_index], instruction_start));
         taken = trace_taken[trace_index];
         target = trace_target[trace_index];
-        for (int i = 0; i < 4; i++)
+        for (int i = 0; i < 8; i++)
           if (watch_pc[i] == instruction_start)
             watch_count[i]++;
         update_used = 1;
@@ -728,12 +727,12 @@ module igloo_ifu_tb;
     end
 
     // a line whose first packet should follow the one before it at once
-    if (short_watch >= 0 && watch_count[short_watch] > 0 && address == short_line
-        && last_transfer_address == short_line - 32'd8) begin
-      short_passes++;
-      if (cycle - last_transfer_cycle > 1)
-        short_slow_passes++;
-    end
+    for (int i = 0; i < 4; i++)
+      if (watch_count[4 + i] > 0 && address == short_line[i] && last_transfer_address == short_line[i] - 32'd8) begin
+        short_passes[i]++;
+        if (cycle - last_transfer_cycle > 1)
+          short_slow_passes[i]++;
+      end
     last_transfer_address = address;
     last_transfer_cycle = cycle;
   endfunction
@@ -1517,10 +1516,11 @@ module igloo_ifu_tb;
     u_memory.latency = 5;
     probe_gap_pc = 32'h0000_d010;
     watch_pc[0] = 32'h0000_e804;
-    // the jump of the tenth evicting line, which starts the short loop's second run
-    watch_pc[1] = 32'h0002_9230;
-    short_watch = 1;
-    short_line = 32'h0001_7230;
+    // the jumps of the tenth evicting lines, which start the short loops' second runs
+    for (int i = 0; i < 4; i++) begin
+      short_line[i] = i == 0 ? 32'h0001_7230 : 32'h0001_7430 + 32'(i) * 32'h100;
+      watch_pc[4 + i] = 32'h0006_9000 + 32'(i) * 32'h1_0000 + {20'h0, short_line[i][11:0]};
+    end
     counter_at_branch(0, 6, 3, stale_before);
     counter_at_branch(0, 10, 3, stale_after);
     wait_done();
@@ -1536,18 +1536,23 @@ module igloo_ifu_tb;
     for (int move = 2; move >= 1; move--)
       if (probe_gaps[probe_gaps.size() - move] - trained != 2)
         fail($sformatf("a stale pointer cost %0d cycles at decode", probe_gaps[probe_gaps.size() - move] - trained));
-    // The short loop at the end of the program runs a second time with its
-    // last line moved to another way, so the third line's sequential pointer
-    // is stale and the loop reads that line's way in every cycle. The pointer
-    // write has waited 16 fetches within two passes, so a pass that already
-    // read the old pointer may still replay, and three passes at most see the
-    // last line's first packet late at decode.
-    $display("pointers: %0d of %0d passes of the short loop's second run replayed its last line",
-             short_slow_passes, short_passes);
-    if (short_passes < 38)
-      fail($sformatf("only %0d passes of the short loop's second run were measured", short_passes));
-    if (short_slow_passes > 3)
-      fail($sformatf("%0d passes of the short loop replayed a stale pointer, more than three", short_slow_passes));
+    // Each short loop at the end of the program, one in each way, runs a
+    // second time with its last line moved to another way, so the third
+    // line's sequential pointer is stale and the loop reads that line's way in
+    // every cycle. The pointer write is queued again in each pass and keeps
+    // its wait, so it is due in the cycle after the sixteenth fetch from the
+    // first replay, within the third pass. Passes one to three read the old
+    // pointer and replay, and the rest do not, as the model gives: three
+    // passes see the last line's first packet late at decode, where a wait
+    // that restarts gives every pass and a write due early gives fewer.
+    for (int i = 0; i < 4; i++) begin
+      $display("pointers: %0d of %0d passes of short loop %0d's second run replayed its last line",
+               short_slow_passes[i], short_passes[i], i);
+      if (short_passes[i] < 38)
+        fail($sformatf("only %0d passes of short loop %0d's second run were measured", short_passes[i], i));
+      if (short_slow_passes[i] != 3)
+        fail($sformatf("%0d passes of short loop %0d replayed a stale pointer, not three", short_slow_passes[i], i));
+    end
   endtask
 
   task automatic run_errors();

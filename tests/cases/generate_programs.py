@@ -739,26 +739,41 @@ def pointers():
     program.label("continue_stale")
     program.jump("pending_lines")
     program.label("pending_done")
-    program.jump("short_loop")
+    program.jump("short_0")
 
-    # A loop of four lines in one way (sets 0x20 to 0x23, used by nothing else
-    # here), of 16-bit instructions closed by a compressed jump in its last
-    # halfword, run twice. Between the two runs ten lines of the last loop
-    # line's set evict that line, and a jump into it brings it back into
-    # another way, so that the third line's sequential pointer is stale while
-    # the loop runs again from the cache. The evicting jumps share no BTB index
-    # with the loop's branches.
-    program.org(0x00017200)
-    program.label("short_loop")
-    program.cond("short_exit", itertools.cycle([False] * 39 + [True]), compressed=True)
-    program.filler(60, compressed_share=1.0)
-    program.jump("short_loop", compressed=True)
-    program.label("short_exit")
-    program.ijump(["short_evict_0", "end"], compressed=True)
-    for index in range(10):
-        program.org(0x00020230 + index * 0x1000)
-        program.label("short_evict_%d" % index)
-        program.jump("short_evict_%d" % (index + 1) if index < 9 else 0x00017230)
+    # Four loops of four lines each, every loop in one way, of 16-bit
+    # instructions closed by a compressed jump in its last halfword, each run
+    # twice. Before a loop's first run, lines of its four sets fill 0 to 3 of
+    # their ways, so that the four loops sit in ways 0, 2, 1 and 3. Between the
+    # two runs ten lines of the last loop line's set evict that line, and a
+    # jump into it brings it back into another way, so that the third line's
+    # sequential pointer is stale while the loop runs again from the cache.
+    # The loops' sets (0x20, 0x50, 0x60 and 0x70 and the four after each) are
+    # used by nothing else here, and the evicting jumps share no BTB index with
+    # the loops' branches.
+    for index, (base, fills) in enumerate([(0x00017200, 0), (0x00017500, 1), (0x00017600, 2), (0x00017700, 3)]):
+        offset = base & 0xFFF
+        name = "short_%d" % index
+        after = "short_%d" % (index + 1) if index < 3 else "end"
+        program.org(0x00031000 + index * 0x100)
+        program.label(name)
+        program.jump(name + "_fill_0" if fills else name + "_loop")
+        for fill in range(fills):
+            program.org(0x00030000 + fill * 0x1000 + index * 0x8000 + offset)
+            program.label("%s_fill_%d" % (name, fill))
+            program.filler(0x48)
+            program.jump("%s_fill_%d" % (name, fill + 1) if fill + 1 < fills else name + "_loop")
+        program.org(base)
+        program.label(name + "_loop")
+        program.cond(name + "_exit", itertools.cycle([False] * 39 + [True]), compressed=True)
+        program.filler(60, compressed_share=1.0)
+        program.jump(name + "_loop", compressed=True)
+        program.label(name + "_exit")
+        program.ijump([name + "_evict_0", after], compressed=True)
+        for evict in range(10):
+            program.org(0x00060000 + index * 0x10000 + evict * 0x1000 + offset + 0x30)
+            program.label("%s_evict_%d" % (name, evict))
+            program.jump("%s_evict_%d" % (name, evict + 1) if evict < 9 else base + 0x30)
 
     program.org(0x00018800)
     program.label("end")
