@@ -10,8 +10,12 @@ harden it as one flat block, `igloo_ifu`, in IHP SG13G2 at 120 MHz, with about
 
 What is seen at the ports is specified in the Igloo-IFU interface document.
 This plan follows it and does not repeat its tables. The RTL is frozen at
-commit 0123e50 with the outline derived under Core outline. A later RTL change
-needs a reason from a report, a review finding or a failing test. Planning
+commit 2c3cf8c, which repairs four faults of the RTL frozen at commit 0123e50
+(a ring invalidate that stopped fetch, the line buffer after a redirect in
+WFI, the wait of a replaced tag pointer write, and the configuration word
+during a ring reset). The outline derived under Core outline is unchanged. A
+later RTL change needs a reason from a report, a review finding or a failing
+test. Planning
 figures are marked as such, and measured ones name their run in the run
 table.
 
@@ -85,7 +89,12 @@ next-fetch loop, and a stall of any length loses nothing.
 
 Execute inputs are registered at the port. A redirect presented in cycle t
 drives the macros in t+1, is read in t+2, is selected in t+3 and is at decode
-in t+4 on a hit. That is four cycles against the specification's five.
+in t+4 on a hit. That is four cycles against the specification's five. Three
+cases take five, never more on a hit (the interface document, section
+Redirect): a redirect that waits for the second line write of a refill in its
+set, one whose BTB write meets two queued execute writes, and one that comes
+while `ex_wfi` is high or in the cycle in which it falls, since the root gates
+open a cycle later.
 
 A redirect withdraws everything older at once. From t+1 `dec_valid` is low,
 and at the end of t+1 the queue and every fetch in flight are discarded. This
