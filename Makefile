@@ -94,7 +94,9 @@ closure: $(CLOSURE_RESULTS)/6_final.gds
 # derivative's final database is a second round of the ECO script on its
 # closure database, with the base revision's constraints, no setup margin and
 # no clock tree change: it repairs hold and slew with the script's margins
-# and routes only the nets that it touches. The base revision's closure
+# and routes only the nets that it touches. The closure database keeps the
+# guides of its own round, so, as for the ECO revision, the round estimates
+# the nets that it changes from placement. The base revision's closure
 # stage ends with its hold met and has no such round.
 HOLD_RESULTS = $(BUILD)/results/ihp-sg13g2/igloo_ifu/hold
 HOLD_REPORTS = $(BUILD)/reports/ihp-sg13g2/igloo_ifu/hold
@@ -246,7 +248,7 @@ $(HOLD_RESULTS)/6_final.odb: ECO_REPORTS = $(HOLD_REPORTS)
 $(HOLD_RESULTS)/6_final.odb: $(CLOSURE_RESULTS)/6_final.odb $(ECO_SOURCES) flow/constraints/igloo_ifu.sdc
 	mkdir -p $(HOLD_RESULTS) $(HOLD_REPORTS) $(HOLD_LOGS)
 	$(ECO_OPENROAD) -log $(HOLD_LOGS)/extract.log flow/eco/extract.tcl
-	$(ECO_OPENROAD) -log $(HOLD_LOGS)/eco.log flow/eco/eco.tcl
+	ECO_PLACEMENT_PARASITICS=1 $(ECO_OPENROAD) -log $(HOLD_LOGS)/eco.log flow/eco/eco.tcl
 
 $(HOLD_RESULTS)/6_final.gds: $(HOLD_RESULTS)/6_final.odb
 	$(ORFS) FLOW_VARIANT=hold do-gds
