@@ -91,12 +91,12 @@ closure: $(CLOSURE_RESULTS)/6_final.gds
 # The derivative's closure stage can leave a hold miss that only its own
 # routing makes: in run full13 one data way address pin read -0.055 ns at
 # fast after routing, behind a wire buffer that the stage had put in. So the
-# derivative's final database is a second round of the ECO script on its
-# closure database, with the base revision's constraints, no setup margin and
-# no clock tree change: it repairs hold and slew with the script's margins
-# and routes only the nets that it touches. The closure database keeps the
-# guides of its own round, so, as for the ECO revision, the round estimates
-# the nets that it changes from placement. The base revision's closure
+# derivative's final database is a hold round on its closure database: the
+# ECO script cut down to one hold repair (flow/eco/hold.tcl), with the base
+# revision's constraints and the closure stage's margin, which routes only
+# the nets that it touches. The closure database keeps the guides of its own
+# round, so, as for the ECO revision, the round estimates the nets that it
+# changes from placement. The base revision's closure
 # stage ends with its hold met and has no such round.
 HOLD_RESULTS = $(BUILD)/results/ihp-sg13g2/igloo_ifu/hold
 HOLD_REPORTS = $(BUILD)/reports/ihp-sg13g2/igloo_ifu/hold
@@ -245,10 +245,10 @@ $(HOLD_RESULTS)/6_final.odb: ECO_BASE_ODB = $(CLOSURE_RESULTS)/6_final.odb
 $(HOLD_RESULTS)/6_final.odb: ECO_SDC = flow/constraints/igloo_ifu.sdc
 $(HOLD_RESULTS)/6_final.odb: ECO_RESULTS = $(HOLD_RESULTS)
 $(HOLD_RESULTS)/6_final.odb: ECO_REPORTS = $(HOLD_REPORTS)
-$(HOLD_RESULTS)/6_final.odb: $(CLOSURE_RESULTS)/6_final.odb $(ECO_SOURCES) flow/constraints/igloo_ifu.sdc
+$(HOLD_RESULTS)/6_final.odb: $(CLOSURE_RESULTS)/6_final.odb $(ECO_SOURCES) flow/eco/hold.tcl flow/constraints/igloo_ifu.sdc
 	mkdir -p $(HOLD_RESULTS) $(HOLD_REPORTS) $(HOLD_LOGS)
 	$(ECO_OPENROAD) -log $(HOLD_LOGS)/extract.log flow/eco/extract.tcl
-	ECO_PLACEMENT_PARASITICS=1 $(ECO_OPENROAD) -log $(HOLD_LOGS)/eco.log flow/eco/eco.tcl
+	ECO_PLACEMENT_PARASITICS=1 $(ECO_OPENROAD) -log $(HOLD_LOGS)/eco.log flow/eco/hold.tcl
 
 $(HOLD_RESULTS)/6_final.gds: $(HOLD_RESULTS)/6_final.odb
 	$(ORFS) FLOW_VARIANT=hold do-gds
