@@ -87,31 +87,6 @@ CLOSURE_LOGS = $(BUILD)/logs/ihp-sg13g2/igloo_ifu/closure
 
 closure: $(CLOSURE_RESULTS)/6_final.gds
 
-# HOLD ROUND
-# The derivative's closure stage can leave a hold miss that only its own
-# routing makes: in run full13 one data way address pin read -0.055 ns at
-# fast after routing, behind a wire buffer that the stage had put in. So the
-# derivative's final database is a hold round on its closure database: the
-# ECO script cut down to one hold repair (flow/eco/hold.tcl), with the base
-# revision's constraints and the closure stage's margin, which routes only
-# the nets that it touches. The closure database keeps the guides of its own
-# round, so, as for the ECO revision, the round estimates the nets that it
-# changes from placement. The base revision's closure
-# stage ends with its hold met and has no such round.
-HOLD_RESULTS = $(BUILD)/results/ihp-sg13g2/igloo_ifu/hold
-HOLD_REPORTS = $(BUILD)/reports/ihp-sg13g2/igloo_ifu/hold
-HOLD_LOGS = $(BUILD)/logs/ihp-sg13g2/igloo_ifu/hold
-
-ifeq ($(IFU_FLOORPLAN),square)
-FINAL_RESULTS = $(HOLD_RESULTS)
-else
-FINAL_RESULTS = $(CLOSURE_RESULTS)
-endif
-
-# The configuration's final layout: the base's closure stage, or the
-# derivative's hold round
-final-layout: $(FINAL_RESULTS)/6_final.gds
-
 # SIGN-OFF
 # The layouts first, each from the one synthesized netlist: the base revision
 # to GDS through its closure stage and then the ECO revision from that
@@ -131,7 +106,7 @@ SIGNOFF_OUT ?= build/signoff-full
 SIGNOFF_FLAGS ?=
 signoff: synth
 	status=0; \
-	$(SQUARE) final-layout & square=$$!; \
+	$(SQUARE) closure & square=$$!; \
 	$(MAKE) --no-print-directory eco-gds || status=1; \
 	wait $$square || status=1; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
@@ -160,12 +135,12 @@ SQUARE = $(MAKE) --no-print-directory IFU_FLOORPLAN=square BUILD=$(SQUARE_BUILD)
 square-%:
 	$(SQUARE) $*
 
-signoff-level: final-layout
+signoff-level: closure
 	@test "$(IFU_FLOORPLAN)" = square || { echo "signoff-level is the square derivative's: make square-signoff-level"; exit 1; }
 	status=0; \
 	signoff run signoff/igloo_ifu_square.toml $(SIGNOFF_FLAGS) -D build=$(BUILD) --out $(SQUARE_SIGNOFF_OUT) -j $(NUM_CORES) || status=1; \
-	$(MAKE) --no-print-directory project-checks FINAL_ODB=$(FINAL_RESULTS)/6_final.odb \
-	  FINAL_SPEF=$(FINAL_RESULTS)/6_final.spef || status=1; \
+	$(MAKE) --no-print-directory project-checks FINAL_ODB=$(CLOSURE_RESULTS)/6_final.odb \
+	  FINAL_SPEF=$(CLOSURE_RESULTS)/6_final.spef || status=1; \
 	exit $$status
 
 # The kit's extra DRC rules, which the sign-off leaves out at this size, on
@@ -240,15 +215,3 @@ $(CLOSURE_RESULTS)/6_final.odb: $(RESULTS)/6_final.odb $(ECO_SOURCES) flow/const
 
 $(CLOSURE_RESULTS)/6_final.gds: $(CLOSURE_RESULTS)/6_final.odb
 	$(ORFS) FLOW_VARIANT=closure do-gds
-
-$(HOLD_RESULTS)/6_final.odb: ECO_BASE_ODB = $(CLOSURE_RESULTS)/6_final.odb
-$(HOLD_RESULTS)/6_final.odb: ECO_SDC = flow/constraints/igloo_ifu.sdc
-$(HOLD_RESULTS)/6_final.odb: ECO_RESULTS = $(HOLD_RESULTS)
-$(HOLD_RESULTS)/6_final.odb: ECO_REPORTS = $(HOLD_REPORTS)
-$(HOLD_RESULTS)/6_final.odb: $(CLOSURE_RESULTS)/6_final.odb $(ECO_SOURCES) flow/eco/hold.tcl flow/constraints/igloo_ifu.sdc
-	mkdir -p $(HOLD_RESULTS) $(HOLD_REPORTS) $(HOLD_LOGS)
-	$(ECO_OPENROAD) -log $(HOLD_LOGS)/extract.log flow/eco/extract.tcl
-	ECO_PLACEMENT_PARASITICS=1 $(ECO_OPENROAD) -log $(HOLD_LOGS)/eco.log flow/eco/hold.tcl
-
-$(HOLD_RESULTS)/6_final.gds: $(HOLD_RESULTS)/6_final.odb
-	$(ORFS) FLOW_VARIANT=hold do-gds
