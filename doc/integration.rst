@@ -248,9 +248,11 @@ or with its Liberty views, which is the chip's task.
 Scan
 ----
 
-There are eight chains, and each stays on one clock. Chains 0 to 6 are on
-`clk` and hold 1,020 to 1,025 flops each, and chain 7 is on `ring_clk` and
-holds 54 (*full1*). With `test_mode` high the
+There are eight chains, and each stays on one clock. In the delivered
+netlists (run full13's scan shift, 7,064 flops in all) chains 0 to 6 are on
+`clk` and hold 1,000 to 1,005 flops each in the base and the ECO revision and
+1,000 to 1,006 in the square derivative, and chain 7 is on `ring_clk` and
+holds 54. With `test_mode` high the
 resets come from the pins and the clock gates follow `scan_en`, so shift runs
 with both clocks at 50 ns. The scan ports are in the RTL (outputs tied low
 there), so the block's LEF and RTL have the same ports.

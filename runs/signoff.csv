@@ -10,7 +10,7 @@ igloo_ifu,bench_wfi_start_ns,243953
 igloo_ifu,cell_area_um2,910598
 igloo_ifu,core_area_um2,3.28632e+06
 igloo_ifu,die_area_um2,3.45913e+06
-igloo_ifu,excepted_endpoints,13722
+igloo_ifu,excepted_endpoints,13714
 igloo_ifu,exceptions,12
 igloo_ifu,hold_slack_ns,0.079046
 igloo_ifu,max_delays_ns,58.333
@@ -31,7 +31,7 @@ igloo_ifu_eco,bench_wfi_start_ns,243953
 igloo_ifu_eco,cell_area_um2,912877
 igloo_ifu_eco,core_area_um2,3.28632e+06
 igloo_ifu_eco,die_area_um2,3.45913e+06
-igloo_ifu_eco,excepted_endpoints,13722
+igloo_ifu_eco,excepted_endpoints,13714
 igloo_ifu_eco,exceptions,12
 igloo_ifu_eco,hold_slack_ns,0.055629
 igloo_ifu_eco,max_delays_ns,58.333
@@ -53,7 +53,7 @@ igloo_ifu_square,bench_wfi_start_ns,243953
 igloo_ifu_square,cell_area_um2,911598
 igloo_ifu_square,core_area_um2,3.28943e+06
 igloo_ifu_square,die_area_um2,3.45915e+06
-igloo_ifu_square,excepted_endpoints,13718
+igloo_ifu_square,excepted_endpoints,13708
 igloo_ifu_square,exceptions,12
 igloo_ifu_square,hold_slack_ns,0.048484
 igloo_ifu_square,max_delays_ns,58.333
