@@ -77,8 +77,9 @@ sign-off scales them; resistance is not scaled at either. The activity is
 from a zero-delay simulation, which leaves glitch power out, so the dynamic
 figures are estimates.
 
-The figures come from the final databases of release run full11 (commit
-23879d9), as its idle-ratio checks printed them.
+The figures come from the final databases of release run full13 (commit
+2a677b0), as its idle-ratio checks printed them; the derivative's is the
+layout that full13 did not sign off.
 In milliwatts, standard cells and the nine macros as the power tool groups
 them, each as leakage plus the rest:
 
@@ -86,32 +87,32 @@ them, each as leakage plus the rest:
 revision   corner           WFI: cells            WFI: macros    WFI     sequential: cells      sequential:     sequential
                                                                  total                          macros          total
 ========== ================ ===================== ============== ======= ====================== =============== ==========
-base       slow, 1.08 V,    0.064 + 1.564         0.014 + 0      1.642   0.062 + 41.68          0.014 + 13.47   55.22
+base       slow, 1.08 V,    0.064 + 1.678         0.014 + 0      1.756   0.062 + 41.60          0.014 + 13.47   55.14
            125 C
-base       typical, 1.20 V, 0.014 + 1.931         0.002 + 0      1.947   0.014 + 51.63          0.002 + 16.14   67.78
+base       typical, 1.20 V, 0.014 + 2.076         0.002 + 0      2.092   0.014 + 51.51          0.002 + 16.14   67.67
            25 C
-base       fast, 1.32 V,    0.030 + 2.355         0.005 + 0      2.390   0.030 + 63.27          0.005 + 20.81   84.11
+base       fast, 1.32 V,    0.030 + 2.537         0.005 + 0      2.572   0.030 + 63.11          0.005 + 20.81   83.95
            -40 C
-ECO        slow             0.064 + 1.560         0.014 + 0      1.638   0.062 + 41.69          0.014 + 13.47   55.23
-ECO        typical          0.014 + 1.926         0.002 + 0      1.942   0.014 + 51.65          0.002 + 16.14   67.80
-ECO        fast             0.030 + 2.349         0.005 + 0      2.385   0.030 + 63.30          0.005 + 20.81   84.14
-square     slow             0.064 + 1.499         0.014 + 0      1.577   0.062 + 42.86          0.014 + 13.47   56.40
-square     typical          0.014 + 1.854         0.002 + 0      1.870   0.014 + 53.21          0.002 + 16.14   69.37
-square     fast             0.030 + 2.265         0.005 + 0      2.301   0.030 + 65.42          0.005 + 20.81   86.26
+ECO        slow             0.064 + 1.675         0.014 + 0      1.754   0.062 + 41.60          0.014 + 13.47   55.14
+ECO        typical          0.014 + 2.073         0.002 + 0      2.089   0.014 + 51.52          0.002 + 16.14   67.67
+ECO        fast             0.030 + 2.534         0.005 + 0      2.569   0.030 + 63.12          0.005 + 20.81   83.97
+square     slow             0.065 + 1.467         0.014 + 0      1.545   0.063 + 43.28          0.014 + 13.47   56.82
+square     typical          0.014 + 1.823         0.002 + 0      1.839   0.014 + 53.72          0.002 + 16.14   69.87
+square     fast             0.030 + 2.237         0.005 + 0      2.272   0.030 + 66.03          0.005 + 20.81   86.87
 ========== ================ ===================== ============== ======= ====================== =============== ==========
 
 In WFI the four root clock gates are closed and the macros' clocks do not
 toggle, so the block draws the power of its always-on group (about 170
 flops, the clock trunk up to the root gates and their loads) and leakage.
-That is 1.6 mW at the slow corner, 1.9 mW at typical and 2.4 mW at fast,
+That is 1.8 mW at the slow corner, 2.1 mW at typical and 2.6 mW at fast,
 nearly all of it clock and register power at 120 MHz. Leakage alone is
 0.078 mW at slow (0.064 mW in the standard cells, 0.014 mW in the macros),
 0.016 mW at typical and 0.035 mW at fast. A chip that also stops `clk` in
 standby would draw about the leakage; that case was not simulated. The
 standard-cell share of WFI against the sequential window is the
-specification's idle ratio: 3.90% for the base at slow, 3.89% for the ECO
-and 3.64% for the square derivative (typical 3.77%, 3.76% and 3.51%; fast
-3.77%, 3.76% and 3.51%).
+specification's idle ratio: 4.18% for the base and the ECO at slow and
+3.53% for the square derivative (typical 4.06%, 4.05% and 3.42%; fast
+4.07%, 4.06% and 3.43%).
 
 What the SRAM models hold. The kit's Liberty views of the three SRAMs
 (512x64, 256x32 and 256x48, each at slow 1.08 V 125 C, typical 1.20 V 25 C
@@ -291,7 +292,10 @@ Square derivative
 `igloo_ifu_square` is the base revision's netlist in a square block for chips
 with a square slot. Its ports, clocks, resets, modes and port budgets are the
 base's. Only the outline and the pin edges differ. The figures below come
-from its signed-off layout, release run full8 (commit 4a0ce5c).
+from its signed-off layout, release run full8 (commit 4a0ce5c), on the RTL
+before commit 2c3cf8c. On the repaired RTL the derivative is not signed off
+(run full13: one hold miss of 0.055 ns at fast and 0.516 ns of port skew at
+slow), so a chip that needs the repairs cannot take the derivative yet.
 
 The core is 1,812.96 by 1,814.40 um and the block 1,860.00 by 1,859.76 um
 (1.0001:1), with the core 23.52 um inside the east and west edges and
@@ -424,7 +428,9 @@ error, or a view that disagrees with the others:
 `make views-check-fault` runs the same check on the base views with the slow
 model copied over the fast one, and must fail on the fast clock-to-output.
 
-On the views of closure4 and eco4 both revisions passed. The release run
+The views of release 1.5's databases (run full13) were not built, so the
+figures below are release 1.4's layout's. On the views of closure4 and eco4
+both revisions passed. The release run
 full5 gave databases identical to those two, and its views, built and read
 back again, gave the same lines:
 

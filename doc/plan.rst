@@ -1004,6 +1004,15 @@ from the southern capture channel to the northern one is still routed round
 the data ways' west end, so a later change on that net must keep its route
 off the macros.
 
+On the RTL of commit 2c3cf8c (run full13) the margin is used up: the same
+southern tag compare registers stand 0.516 ns after the mean at slow, and
+the closure stage leaves one hold miss, -0.055 ns at fast on data way 1's
+`A_ADDR[2]` behind a wire buffer that the stage put in, which its hold repair
+had read as met on estimated parasitics before routing. A hold round on the
+closure database left the same miss. The derivative is therefore not signed
+off on this RTL. The next attempt has to bring those tag compare branches
+earlier in the tree and repair that hold path on routed parasitics.
+
 Verification plan
 -----------------
 
@@ -1116,6 +1125,9 @@ Limits of verification
   bit is not checked to the cycle.
 - The scan shift simulation runs without delays, so it proves chain order,
   length and clocking, not shift timing.
+- The ring run reaches a ring walk that meets a burst's last beat, or a line
+  write still due, by sweeping the command's timing against the refills,
+  not by forcing it: once and five times on the present bench.
 - Up to four mutants survive the bench, and each changes no port behaviour
   that the specification fixes: an inverted test enable of the fetch clock
   gate (11), which keeps the fetch clock running in WFI and costs only
@@ -1196,8 +1208,8 @@ Status
 ~~~~~~
 
 The run table lists every layout run with its figures, and the release
-table beside it lists releases 1.0 to 1.4 with their commits, runs, changes
-and sign-off results. Release 1.4 (run full11) signs off the base, the ECO
-revision and the square derivative from one `make signoff` with the release
-bars on a clean checkout, with every project check passing in the same
-invocation.
+table beside it lists releases 1.0 to 1.5 with their commits, runs, changes
+and sign-off results. Release 1.5 (run full13) lays out the repaired RTL and
+signs off the base and the ECO revision; the square derivative is not signed
+off on it (section Changes after the first layout), and release 1.4 (run
+full11) remains its signed-off layout, on the earlier RTL.

@@ -471,6 +471,26 @@ stage of that run.
      - 0
      - 911,598
      - 54.14%
+   * - full13
+     - 2a677b0 (RTL of 2c3cf8c)
+     - release run: base and ECO to sign-off
+     - +0.169 / +0.044
+     - 0.00
+     - +0.028 / +0.050
+     - 0
+     - 0
+     - 912,342 (base)
+     - 54.21%
+   * - full13
+     - 2a677b0 (RTL of 2c3cf8c)
+     - square derivative to release sign-off, failed on hold, port skew and record
+     - +0.180
+     - 0.00
+     - -0.055
+     - 0
+     - 0
+     - 917,081
+     - 54.30%
 
 The real1 and real3 figures are the placement reports of those runs, and the
 real1 WNS is before setup repair. The full1 clock tree row is the flow's
@@ -495,7 +515,7 @@ release bars on databases identical to full6's. The full7 square2 rows are
 the flow's stage hooks, and the routed row the closure script's reading
 before its repairs, on sign-off's parasitics; its placement is square1's. The
 square3 row is sign-off's, in a run that failed only its port skew. The
-full8 to full12 rows are their release sign-offs' figures.
+full8 to full13 rows are their release sign-offs' figures.
 
 Releases
 --------
@@ -507,7 +527,8 @@ clean checkout, in an empty build folder, from 1.1 on with
 rebuilt the base's and the ECO's databases identical by MD5 to full4's,
 closure4's and eco4's, and from full8 on the derivative's to full8's, except
 the global-route databases, which differ between runs while the routed ones
-are equal (the run records give each comparison).
+are equal (the run records give each comparison), until release 1.5, whose
+RTL change gives new databases.
 
 .. list-table::
    :header-rows: 1
@@ -562,6 +583,19 @@ are equal (the run records give each comparison).
        and SPEF; the three sign-offs run one after another
      - SIGNOFF PASS: base 30, ECO 31, derivative 30, every project check
        passing in one invocation (2 h 8 min); 27 of 30 mutants in each draw
+   * - 1.5
+     - the commit whose README first states it (after c72c1bc)
+     - full13, on 2a677b0
+     - the RTL of 2c3cf8c, which repairs four faults (ring invalidate,
+       line buffer after WFI, replaced pointer write's wait, configuration
+       word at a ring reset), with the bench's directed checks; the whole
+       block laid out again with release 1.4's outline, pins and flow
+     - base and ECO: SIGNOFF FAIL in the run on the record item alone (the
+       excepted endpoints moved), then SIGNOFF PASS, 30 and 31, in
+       sign-offs run again with the release bars on the same databases after
+       c72c1bc recorded the new count; every project check passing.
+       Derivative: SIGNOFF FAIL on hold (-0.055 ns), port skew (0.516 ns)
+       and record, so not signed off on this RTL
 
 Run full12 repeated release 1.4's run on a new machine, on commit 10a4ec2
 (documents changed only), and rebuilt every database equal to full11's by
@@ -596,3 +630,4 @@ Records
    full10
    full11
    full12
+   full13

@@ -10,75 +10,77 @@ revisions: the base, and an ECO revision for the automotive-grade stepping
 with 60 ps of hold uncertainty and a 0.8 ns transition limit. A derivative,
 `igloo_ifu_square`, lays out the same netlist in a square outline.
 
-![base revision's final layout](runs/full5.png)
+![base revision's final layout](runs/full13.png)
 
-The base's final layout (2,352.48 by 1,470.42 um) from run full5's closure
-database, which every release run since and the repeat full12 rebuilt
-identical by MD5: data ways on the north and south edges, tag ways and the
-BTB inside them, the next-fetch logic in the central band.
+The base's final layout (2,352.48 by 1,470.42 um) from run full13's closure
+database: data ways on the north and south edges, tag ways and the BTB inside
+them, the next-fetch logic in the central band.
 
 ## Status
 
-**Release 1.4** is commit 9a95e21, and it is **signed off** on all three
-configurations. Its run, full11, was `make signoff NUM_CORES=8
-SIGNOFF_FLAGS=--release` on a clean checkout of commit 23879d9 beside the
-lock, in an empty build folder. In 2 hours 8 minutes it built every database
-identical by MD5 to full9's, the global-route databases aside, ended SIGNOFF
-PASS for the base (30 checks), the ECO revision (31) and the derivative (30),
-and passed every project check, with the base's and the derivative's fault
-runs, in the same invocation. Sign-off's checks span timing at three
-corners in both modes, electrical limits, clocks, DRC, LVS, antennas, IR
-drop, equivalence, gate-level simulation, crossings and mutants. Run full12
-repeated the release run on a new machine, on commit 10a4ec2, with the same
-databases, verdicts and figures except the mutant draws (26 of 30 against
-27). Later commits change documents only; the runs index lists every
-release and run.
+**Release 1.5** is this repository's first commit that states it; its run,
+full13, was `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` on a clean
+checkout of commit 2a677b0 beside the lock, in an empty build folder. It lays
+out the RTL frozen at commit 2c3cf8c, which repairs four faults of release
+1.4: a ring invalidate that stopped fetch, an errored line served from the
+line buffer after a redirect in WFI, a replaced way pointer write that never
+came due in a short loop, and a configuration word that a ring reset could
+change while the core loaded it. The bench checks each repair directly.
+
+- The **base** and the **ECO revision** are **signed off**: SIGNOFF PASS with
+  30 and 31 checks in sign-offs run again on full13's databases after
+  the moved exception count was recorded (commit c72c1bc); full13's own
+  sign-offs had failed on that record item alone. Every project check passed
+  in full13.
+- The **square derivative is not signed off** on the new RTL. Its closure
+  stage left one hold miss that its own routing made (-0.055 ns at fast on a
+  data way address pin), the port skew rose to 0.516 ns at slow (0.5 ns
+  allowed), and its recorded wire length moved by 6%. Release 1.4's derivative
+  (commit 9a95e21, run full11) remains the signed-off one, on the old RTL.
+
+Every flow script runs on the new layout; no ECO patch or metal change of an
+earlier layout is left to apply. The runs index lists every release and run.
 
 ## Targets and results
 
-| target | specification | base | ECO revision | square derivative |
+| target | specification | base | ECO revision | square derivative (not signed off) |
 |---|---|---|---|---|
-| core clock, setup | 8.333 ns at 1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty | +0.095 ns at slow (+1.63 typical, +2.35 fast) | +0.043 ns at slow (+1.64 typical, +2.36 fast) | +0.076 ns at slow (+1.56 typical, +2.30 fast) |
-| hold | base 0.04 ns, ECO 0.06 ns uncertainty | +0.079 ns at fast | +0.056 ns at fast | +0.048 ns at fast |
-| maximum transition | base 1.2 ns, ECO 0.8 ns | no pin over | no pin over | no pin over |
-| clock slew | 150 ps at typical | 113.9 ps | 114.6 ps | 102.7 ps |
-| clock insertion (`clk`, sign-off's mean) | none stated | 2.42 ns slow, 1.55 typical, 1.06 fast | as the base (tree frozen) | 2.48 ns slow, 1.60 typical, 1.11 fast; port skew 0.450 ns at slow (0.5 allowed) |
-| ECO size | at most 3% of cells touched | | 0.59%: 134 added, 95 resized of which 56 moved; 8 antenna diodes not counted | |
-| fetch behaviour | one packet per cycle on sequential hits; one bubble after a predicted-taken BTB hit; at most 5 cycles from a redirect to its first packet on a hit; one replayed fetch for a stale way pointer | 1000 packets per kcycle; 1 bubble; 4 cycles; 2 cycles at decode | same | same |
-| cell count | about 31,000 | 31,845 logic cells (buffers and ties aside), 36,829 at synthesis; 47,990 placed | 48,132 placed | 47,922 placed |
-| outline | 1.6:1 at 53% | die 2,352.48 by 1,470.42 um (1.600:1); 54.16% used | 54.23% used | die 1,860.00 by 1,859.76 um (1.0001:1); 54.14% used |
-| static IR drop | 3% per rail, 2% kept by the block | 0.063% (0.76 mV) | 0.063% (0.76 mV) | 0.056% (0.67 mV) |
-| DRC, LVS | no marker, every pin on its net | 0 markers (main and extra rules), LVS clean | 0 markers (main and extra rules), LVS clean | 0 markers (main and extra rules), LVS clean |
-| power | none stated | 58.1 mW on the workload at typical (estimate) | 58.2 mW (estimate) | 60.0 mW (estimate) |
-| idle power | at most 15% of full load, at the slow corner | 3.90% at slow (1.63 against 41.7 mW); 3.77% at typical | 3.89% at slow; 3.76% at typical | 3.64% at slow; 3.51% at typical |
-| hold buffers | under 8% of cell area | 3,060, 5.49% | 3,061, 5.47% | 2,937, 5.26% |
-| scan | full scan, one chain group per clock | 8 chains shift on the final netlist (7 on `clk`, 1 on `ring_clk`) | 8 chains shift | 8 chains shift |
-| mutants | 26 of 30 (85%), 14 of 20 in control | 27 of 30 (26 in full12), 20 of 20 in control | the same | the same |
+| core clock, setup | 8.333 ns at 1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty | +0.169 ns at slow (+1.56 typical, +2.33 fast) | +0.044 ns at slow (+1.56 typical, +2.33 fast) | +0.180 ns at slow (+1.66 typical, +2.37 fast) |
+| hold | base 0.04 ns, ECO 0.06 ns uncertainty | +0.028 ns at fast | +0.050 ns at fast | **-0.055 ns at fast**, one endpoint |
+| maximum transition | base 1.2 ns, ECO 0.8 ns | no pin over (worst 0.480 ns, a macro input's 0.595 ns limit) | no pin over (worst 0.711 ns of 0.8) | no pin over |
+| clock slew | 150 ps at typical | 113.8 ps | 111.1 ps | 140.2 ps |
+| clock insertion (`clk`, sign-off's mean) | none stated | 2.34 ns slow, 1.50 typical, 1.03 fast; port skew 0.156 ns at slow | 2.34 ns slow, 1.50 typical, 1.03 fast | 2.48 ns slow; **port skew 0.516 ns** at slow (0.5 allowed) |
+| ECO size | at most 3% of cells touched | | 0.59%: 155 added, 54 resized, 38 resized and moved; 1 antenna diode not counted | |
+| fetch behaviour | one packet per cycle on sequential hits; one bubble after a predicted-taken BTB hit; at most 5 cycles from a redirect to its first packet on a hit; one replayed fetch for a stale way pointer | 1000 packets per kcycle; 1 bubble; 4 cycles, 5 in the three cases that the interface names; 2 cycles at decode | same | same |
+| cell count | about 31,000 | 32,106 logic cells (buffers and ties aside), 37,115 at synthesis; 48,488 placed | 48,644 placed | 48,962 placed |
+| outline | 1.6:1 at 53% | die 2,352.48 by 1,470.42 um (1.600:1); 54.21% used | 54.28% used | die 1,860.00 by 1,859.76 um (1.0001:1); 54.30% used |
+| static IR drop | 3% per rail, 2% kept by the block | 0.071% (0.85 mV) | 0.071% (0.85 mV) | 0.062% (0.74 mV) |
+| DRC, LVS | no marker, every pin on its net | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean |
+| power | none stated | 58.0 mW on the workload at typical (estimate) | 58.0 mW (estimate) | 60.7 mW (estimate) |
+| idle power | at most 15% of full load, at the slow corner | 4.18% at slow (1.74 against 41.7 mW); 4.06% at typical | 4.18% at slow | 3.53% at slow; 3.42% at typical |
+| hold buffers | under 8% of cell area | 2,971, 5.32% | 2,976, 5.31% | 2,877, 5.12% |
+| scan | full scan, one chain group per clock | 8 chains shift on the final netlist: 7 on `clk` of 1,000 to 1,005 flops, 1 on `ring_clk` of 54 | 8 chains shift | 8 chains shift (1,000 to 1,006 flops on `clk`) |
+| mutants | 26 of 30 (85%), 14 of 20 in control | 26 of 30, 20 of 20 in control | the same | the same |
 | coverage | 90% of lines and branches | 99.6% of lines, 99.2% of branches | same | same |
 
-Setup at slow, hold, the idle ratio and the mutant draws are full11's, as
-are the recorded figures of runs/signoff.csv (cell area, synthesized cells,
-power, the ECO's touched share, the bench's figures), which its record
-check matched. Its full reports were not kept, so the other figures that
-sign-off and the project checks print are read from full12's on the same
-databases, and the placed cell counts were counted on them (standard cells
-without fill, antenna diodes included). The ECO's added and resized cells
-come from eco4, and the extra DRC rules from closure4, eco4 and the
-derivative's closure stage run beside full8, each on a database equal by
-MD5 to the release's. Power figures are estimates at the typical corner.
-Bench figures come from the frozen RTL and hold on every configuration's
-netlist.
+Every figure comes from run full13: its sign-off reports (the base's and the
+ECO's sign-offs run again gave the same figures), its project checks, and its
+closure and ECO logs for the ECO's touched cells. Placed counts are sign-off's
+(standard cells without fill). The extra DRC rules were not run on these
+databases. Power figures are estimates at the typical corner. Bench figures
+come from the frozen RTL and hold on every configuration's netlist.
 
 ### Square derivative
 
 `igloo_ifu_square` is the base's netlist in a square die of 1,860.00 by
 1,859.76 um (3,459,154 um2), with the memory port on the north edge, decode,
 execute and the clock on the west, the ring on the east and test on the
-south; its ports, clocks, modes and limits are the base's. It is signed off
-in the same release run. Its closure stage added one clock repeater, 24
-repair and setup buffers and 3 antenna diodes, touching 0.12% of the base's
-cells (run full8). The plan's section "Changes after the first layout" and
-the run records square1, full7, square3 and full8 give its four attempts.
+south; its ports, clocks, modes and limits are the base's. On the new RTL its
+closure stage added 55 cells and 1 antenna diode, touching 0.22% of the
+base's cells, and sign-off failed on hold, port skew and the record (run
+full13, which gives the paths). A hold round after the closure stage was tried
+and left the miss; the plan's section "Changes after the first layout" and the
+run records square1, full7, square3, full8 and full13 give its attempts.
 
 ## Using the repository
 
@@ -117,18 +119,29 @@ repository. The test command is `make test`, which CI runs.
 
 ## Open items
 
-No sign-off item is open (signoff/pending is empty). What remains:
+Sign-off items open on the square derivative (run full13; signoff/pending is
+empty, so its sign-off fails on them):
 
-- The mutant bar is met with little margin: 27 of 30 against 26 in all six
-  draws of full10 and full11, and 26 in the three of full12 and in CI on the
-  present machine, where the proof of mutant 34 does not finish, so 34
+- hold: -0.055 ns at fast from `u_core.u_next_fetch.f1_next_packet[5]_reg` to
+  data way 1's `A_ADDR[2]`, behind a wire buffer that the closure stage put in;
+  the stage's own hold repair read the pin met before it routed, and so did a
+  second hold round on the closure database (commits aa9bcc7 to 1da5150,
+  reverted in 2fb2cda).
+- port skew: 0.516 ns at slow for six tag compare registers in the southern
+  channel (0.5 ns allowed), the 50 ps margin of release 1.4 being used up.
+- record: the wire length moved from 3.46 to 3.68 m (6%), not recorded again
+  since the layout is to change.
+
+Other open items:
+
+- The mutant bar is met with little margin: 26 of 30 against 26 in every
+  draw on this machine, where the proof of mutant 34 does not finish, so 34
   survives in place of 35 being drawn and caught.
 - Sixteen of the 87 fetch address registers keep one or two of bits 4, 6 and
-  8 untoggled in single BTT entries (the plan's section Address reach).
-- The global-route databases differ by MD5 between release runs, while the
-  routed databases made from them are equal. The base's guide file is equal, and
-  the run record full9 traces the difference to the length of a stored list
-  of object ids whose content was not identified.
+  8 untoggled in single BTT entries (the plan's section Address reach;
+  `make address-reach` on this bench gives the same count).
+- The kit's extra DRC rules were not run on full13's databases (112 minutes
+  each on release 1.4's).
 
 ## Known weaknesses
 
@@ -138,9 +151,14 @@ No sign-off item is open (signoff/pending is empty). What remains:
   ring's busy status or the configuration window's late edge, the scan shift
   check runs without delays, and up to four mutants survive, none changing
   specified port behaviour (the plan's section Limits of verification).
-- The derivative's port skew leaves 50 ps, and one of its fetch tree nets
-  routes round the data ways (the plan's section Changes after the first
-  layout).
+- One of the derivative's fetch tree nets routes round the data ways (the
+  plan's section Changes after the first layout).
+- The closure stage repairs hold on estimated parasitics for the nets that it
+  changes, so a miss that only its routing makes stays (the derivative in
+  run full13).
+- A ring walk that meets a burst's last beat or a line write still due is
+  reached only by the ring run's sweep of command timings (once and five
+  times on this bench), not forced.
 - Clock nets over the slew limit are split after routing by a threshold
   resting on two nets, and the ECO's wire estimate is not calibrated (the
   plan's sections Clock tree and ECO revision).
