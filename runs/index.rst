@@ -584,7 +584,7 @@ RTL change gives new databases.
      - SIGNOFF PASS: base 30, ECO 31, derivative 30, every project check
        passing in one invocation (2 h 8 min); 27 of 30 mutants in each draw
    * - 1.5
-     - the commit whose README first states it (after c72c1bc)
+     - 425c293
      - full13, on 2a677b0
      - the RTL of 2c3cf8c, which repairs four faults (ring invalidate,
        line buffer after WFI, replaced pointer write's wait, configuration

@@ -18,8 +18,8 @@ them, the next-fetch logic in the central band.
 
 ## Status
 
-**Release 1.5** is this repository's first commit that states it; its run,
-full13, was `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` on a clean
+**Release 1.5** is commit 425c293, whose documents first stated it, and
+later commits change documents only. Its run, full13, was `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` on a clean
 checkout of commit 2a677b0 beside the lock, in an empty build folder. It lays
 out the RTL frozen at commit 2c3cf8c, which repairs four faults of release
 1.4: a ring invalidate that stopped fetch, an errored line served from the
@@ -28,10 +28,10 @@ came due in a short loop, and a configuration word that a ring reset could
 change while the core loaded it. The bench checks each repair directly.
 
 - The **base** and the **ECO revision** are **signed off**: SIGNOFF PASS with
-  30 and 31 checks in sign-offs run again on full13's databases after
-  the moved exception count was recorded (commit c72c1bc); full13's own
-  sign-offs had failed on that record item alone. Every project check passed
-  in full13.
+  30 and 31 checks in sign-offs run again with the release bars on
+  full13's databases after the moved exception count was recorded (commit
+  c72c1bc); full13's own sign-offs had failed on that record item alone.
+  Every project check passed in full13.
 - The **square derivative is not signed off** on the new RTL. Its closure
   stage left one hold miss that its own routing made (-0.055 ns at fast on a
   data way address pin), the port skew rose to 0.516 ns at slow (0.5 ns
