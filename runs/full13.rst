@@ -78,6 +78,14 @@ databases from the checkout of that commit:
    SIGNOFF PASS igloo_ifu: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS igloo_ifu_eco: 31 passed; not applicable: rebuilt, levels, faults
 
+After that, `signoff run CONFIG --record` (without the release bars) on the
+same databases recorded all of the base's and the ECO's main figures
+(SIGNOFF PASS 29 and 30 with the record item not applicable); the
+derivative's rows keep release 1.4's figures but the exception count.
+
+CI (`.ci/run` from a clean clone with an empty HOME) passed, 6 of 6 steps, in
+717 s on commit 41e45c4, beside nothing else.
+
 The derivative
 --------------
 

@@ -7,19 +7,19 @@ igloo_ifu,bench_stale_replay_cycles,2
 igloo_ifu,bench_taken_hit_bubbles,1
 igloo_ifu,bench_wfi_end_ns,253954
 igloo_ifu,bench_wfi_start_ns,243953
-igloo_ifu,cell_area_um2,910598
+igloo_ifu,cell_area_um2,912342
 igloo_ifu,core_area_um2,3.28632e+06
 igloo_ifu,die_area_um2,3.45913e+06
 igloo_ifu,excepted_endpoints,13714
 igloo_ifu,exceptions,12
-igloo_ifu,hold_slack_ns,0.079046
+igloo_ifu,hold_slack_ns,0.028405
 igloo_ifu,max_delays_ns,58.333
 igloo_ifu,period_ns,8.333
-igloo_ifu,power_mw,58.1358
-igloo_ifu,setup_slack_ns,0.094522
-igloo_ifu,synth_cells,36829
-igloo_ifu,timed_endpoints,43748
-igloo_ifu,wire_length_um,3.62013e+06
+igloo_ifu,power_mw,58.0424
+igloo_ifu,setup_slack_ns,0.169167
+igloo_ifu,synth_cells,37115
+igloo_ifu,timed_endpoints,43745
+igloo_ifu,wire_length_um,3.67742e+06
 igloo_ifu_eco,bench_redirect_to_packet_cycles,4
 igloo_ifu_eco,bench_seq_end_ns,242882
 igloo_ifu_eco,bench_seq_packets_per_kcycle,1000
@@ -28,20 +28,20 @@ igloo_ifu_eco,bench_stale_replay_cycles,2
 igloo_ifu_eco,bench_taken_hit_bubbles,1
 igloo_ifu_eco,bench_wfi_end_ns,253954
 igloo_ifu_eco,bench_wfi_start_ns,243953
-igloo_ifu_eco,cell_area_um2,912877
+igloo_ifu_eco,cell_area_um2,914759
 igloo_ifu_eco,core_area_um2,3.28632e+06
 igloo_ifu_eco,die_area_um2,3.45913e+06
 igloo_ifu_eco,excepted_endpoints,13714
 igloo_ifu_eco,exceptions,12
-igloo_ifu_eco,hold_slack_ns,0.055629
+igloo_ifu_eco,hold_slack_ns,0.049562
 igloo_ifu_eco,max_delays_ns,58.333
 igloo_ifu_eco,period_ns,8.333
-igloo_ifu_eco,power_mw,58.1518
-igloo_ifu_eco,setup_slack_ns,0.043221
-igloo_ifu_eco,synth_cells,36829
-igloo_ifu_eco,timed_endpoints,43748
-igloo_ifu_eco,touched_cells_pct,0.593775
-igloo_ifu_eco,wire_length_um,3.62197e+06
+igloo_ifu_eco,power_mw,58.0453
+igloo_ifu_eco,setup_slack_ns,0.044409
+igloo_ifu_eco,synth_cells,37115
+igloo_ifu_eco,timed_endpoints,43745
+igloo_ifu_eco,touched_cells_pct,0.587762
+igloo_ifu_eco,wire_length_um,3.67948e+06
 igloo_ifu_square,bench_redirect_to_packet_cycles,4
 igloo_ifu_square,bench_seq_end_ns,242882
 igloo_ifu_square,bench_seq_packets_per_kcycle,1000

@@ -130,7 +130,8 @@ empty, so its sign-off fails on them):
 - port skew: 0.516 ns at slow for six tag compare registers in the southern
   channel (0.5 ns allowed), the 50 ps margin of release 1.4 being used up.
 - record: the wire length moved from 3.46 to 3.68 m (6%), not recorded again
-  since the layout is to change.
+  since the layout is to change; the base's and the ECO's figures were
+  recorded from full13 in full.
 
 Other open items:
 
