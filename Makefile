@@ -87,6 +87,31 @@ CLOSURE_LOGS = $(BUILD)/logs/ihp-sg13g2/igloo_ifu/closure
 
 closure: $(CLOSURE_RESULTS)/6_final.gds
 
+# LAST ROUND
+# The square derivative's final database is a round of two targeted edits
+# on its closure database (flow/eco/round.tcl): the tree builder's redundant
+# levels in front of its far-side clock branches come out, and each endpoint
+# that misses hold at fast on the routed layout's extraction by less than
+# the margin gets a delay cell. Only the nets that it touches are routed
+# again. The base revision ends with its closure stage.
+ROUND_RESULTS = $(BUILD)/results/ihp-sg13g2/igloo_ifu/round
+ROUND_REPORTS = $(BUILD)/reports/ihp-sg13g2/igloo_ifu/round
+ROUND_LOGS = $(BUILD)/logs/ihp-sg13g2/igloo_ifu/round
+ROUND_HOLD_MARGIN = 0.03
+ROUND_SETUP_MARGIN = 0.1
+ROUND_SOURCES = flow/eco/round.tcl flow/eco/extract.tcl flow/eco/parasitics.tcl flow/constraints/igloo_ifu.sdc \
+  flow/scripts/parasitics.tcl flow/scripts/routing.tcl flow/lib/ifu.tcl
+
+ifeq ($(IFU_FLOORPLAN),square)
+FINAL_RESULTS = $(ROUND_RESULTS)
+else
+FINAL_RESULTS = $(CLOSURE_RESULTS)
+endif
+
+# The configuration's final layout: the base's closure stage, or the
+# derivative's last round
+final-layout: $(FINAL_RESULTS)/6_final.gds
+
 # SIGN-OFF
 # The layouts first, each from the one synthesized netlist: the base revision
 # to GDS through its closure stage and then the ECO revision from that
@@ -106,7 +131,7 @@ SIGNOFF_OUT ?= build/signoff-full
 SIGNOFF_FLAGS ?=
 signoff: synth
 	status=0; \
-	$(SQUARE) closure & square=$$!; \
+	$(SQUARE) final-layout & square=$$!; \
 	$(MAKE) --no-print-directory eco-gds || status=1; \
 	wait $$square || status=1; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
@@ -135,12 +160,12 @@ SQUARE = $(MAKE) --no-print-directory IFU_FLOORPLAN=square BUILD=$(SQUARE_BUILD)
 square-%:
 	$(SQUARE) $*
 
-signoff-level: closure
+signoff-level: final-layout
 	@test "$(IFU_FLOORPLAN)" = square || { echo "signoff-level is the square derivative's: make square-signoff-level"; exit 1; }
 	status=0; \
 	signoff run signoff/igloo_ifu_square.toml $(SIGNOFF_FLAGS) -D build=$(BUILD) --out $(SQUARE_SIGNOFF_OUT) -j $(NUM_CORES) || status=1; \
-	$(MAKE) --no-print-directory project-checks FINAL_ODB=$(CLOSURE_RESULTS)/6_final.odb \
-	  FINAL_SPEF=$(CLOSURE_RESULTS)/6_final.spef || status=1; \
+	$(MAKE) --no-print-directory project-checks FINAL_ODB=$(FINAL_RESULTS)/6_final.odb \
+	  FINAL_SPEF=$(FINAL_RESULTS)/6_final.spef || status=1; \
 	exit $$status
 
 # The kit's extra DRC rules, which the sign-off leaves out at this size, on
@@ -215,3 +240,16 @@ $(CLOSURE_RESULTS)/6_final.odb: $(RESULTS)/6_final.odb $(ECO_SOURCES) flow/const
 
 $(CLOSURE_RESULTS)/6_final.gds: $(CLOSURE_RESULTS)/6_final.odb
 	$(ORFS) FLOW_VARIANT=closure do-gds
+
+$(ROUND_RESULTS)/6_final.odb: ECO_BASE_ODB = $(CLOSURE_RESULTS)/6_final.odb
+$(ROUND_RESULTS)/6_final.odb: ECO_SDC = flow/constraints/igloo_ifu.sdc
+$(ROUND_RESULTS)/6_final.odb: ECO_RESULTS = $(ROUND_RESULTS)
+$(ROUND_RESULTS)/6_final.odb: ECO_REPORTS = $(ROUND_REPORTS)
+$(ROUND_RESULTS)/6_final.odb: $(CLOSURE_RESULTS)/6_final.odb $(ROUND_SOURCES)
+	mkdir -p $(ROUND_RESULTS) $(ROUND_REPORTS) $(ROUND_LOGS)
+	$(ECO_OPENROAD) -log $(ROUND_LOGS)/extract.log flow/eco/extract.tcl
+	ROUND_HOLD_MARGIN=$(ROUND_HOLD_MARGIN) ROUND_SETUP_MARGIN=$(ROUND_SETUP_MARGIN) \
+	  $(ECO_OPENROAD) -log $(ROUND_LOGS)/round.log flow/eco/round.tcl
+
+$(ROUND_RESULTS)/6_final.gds: $(ROUND_RESULTS)/6_final.odb
+	$(ORFS) FLOW_VARIANT=round do-gds

@@ -12,12 +12,14 @@ patience = 4
 build = "build/igloo_ifu_square"
 
 # The netlist is a copy of the base revision's synthesized netlist. The final
-# database is the derivative's closure stage's, which repairs the routed
-# layout's last misses on sign-off's parasitics, as for the base.
+# database is the derivative's last round's: after the closure stage, which
+# repairs the routed layout's last misses on sign-off's parasitics as for the
+# base, it takes the redundant tree levels out of the far-side clock branches
+# and puts delay cells in front of the hold misses of the routed extraction.
 [files]
 synth = "$build/synth/igloo_ifu.v"
-odb = "$build/results/ihp-sg13g2/igloo_ifu/closure/6_final.odb"
-gds = "$build/results/ihp-sg13g2/igloo_ifu/closure/6_final.gds"
+odb = "$build/results/ihp-sg13g2/igloo_ifu/round/6_final.odb"
+gds = "$build/results/ihp-sg13g2/igloo_ifu/round/6_final.gds"
 
 # The chip's grid feeds the TopMetal1 pins and its drop adds to the block's,
 # so the block keeps 2% of the specification's 3% per rail. The limit itself

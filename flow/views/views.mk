@@ -1,8 +1,9 @@
 # HAND-OFF VIEWS
 # Both revisions get the same views, each written from its own final database:
-# the closure stage's for the base, and the ECO's.
+# the closure stage's for the base (the last round's for the square
+# derivative), and the ECO's.
 VIEWS_OUT ?= $(BUILD)/views
-VIEWS_BASE_ODB ?= $(CLOSURE_RESULTS)/6_final.odb
+VIEWS_BASE_ODB ?= $(FINAL_RESULTS)/6_final.odb
 VIEWS_ECO_ODB ?= $(ECO_RESULTS)/6_final.odb
 VIEWS_BASE_GDS ?= $(dir $(VIEWS_BASE_ODB))6_final.gds
 VIEWS_ECO_GDS ?= $(dir $(VIEWS_ECO_ODB))6_final.gds
