@@ -50,16 +50,16 @@ igloo_ifu_square,bench_stale_replay_cycles,2
 igloo_ifu_square,bench_taken_hit_bubbles,1
 igloo_ifu_square,bench_wfi_end_ns,253954
 igloo_ifu_square,bench_wfi_start_ns,243953
-igloo_ifu_square,cell_area_um2,911598
+igloo_ifu_square,cell_area_um2,916733
 igloo_ifu_square,core_area_um2,3.28943e+06
 igloo_ifu_square,die_area_um2,3.45915e+06
 igloo_ifu_square,excepted_endpoints,13708
 igloo_ifu_square,exceptions,12
-igloo_ifu_square,hold_slack_ns,0.048484
+igloo_ifu_square,hold_slack_ns,0.039167
 igloo_ifu_square,max_delays_ns,58.333
 igloo_ifu_square,period_ns,8.333
-igloo_ifu_square,power_mw,60.007
-igloo_ifu_square,setup_slack_ns,0.076133
-igloo_ifu_square,synth_cells,36829
-igloo_ifu_square,timed_endpoints,43746
-igloo_ifu_square,wire_length_um,3.46056e+06
+igloo_ifu_square,power_mw,60.7242
+igloo_ifu_square,setup_slack_ns,0.180176
+igloo_ifu_square,synth_cells,37115
+igloo_ifu_square,timed_endpoints,43742
+igloo_ifu_square,wire_length_um,3.67513e+06
