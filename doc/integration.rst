@@ -292,10 +292,8 @@ Square derivative
 `igloo_ifu_square` is the base revision's netlist in a square block for chips
 with a square slot. Its ports, clocks, resets, modes and port budgets are the
 base's. Only the outline and the pin edges differ. The figures below come
-from its signed-off layout, release run full8 (commit 4a0ce5c), on the RTL
-before commit 2c3cf8c. On the repaired RTL the derivative is not signed off
-(run full13: one hold miss of 0.055 ns at fast and 0.516 ns of port skew at
-slow), so a chip that needs the repairs cannot take the derivative yet.
+from its layout on the repaired RTL of commit 2c3cf8c: the last round
+(run square4) on release run full13's closure database.
 
 The core is 1,812.96 by 1,814.40 um and the block 1,860.00 by 1,859.76 um
 (1.0001:1), with the core 23.52 um inside the east and west edges and
@@ -322,17 +320,22 @@ on the worse rail.
 `clk` enters at the middle of the west edge and a trunk of three buffers over
 709 um carries it to the root gates. Sign-off's mean clock arrival at the
 registers, with an `sg13g2_buf_4` driving the pin, was 2.48 ns at slow,
-1.60 ns at typical and 1.11 ns at fast for `clk` (base 2.42, 1.55 and 1.06),
-and 0.87, 0.55 and 0.38 ns for `ring_clk`. Its clock skew figure was 0.93 ns,
+1.59 ns at typical and 1.10 ns at fast for `clk` (base 2.34, 1.50 and 1.03),
+and 0.83, 0.53 and 0.36 ns for `ring_clk`. Its clock skew figure was 0.68 ns,
 and the worst port register, a tag compare register in the southern
-channel, stood 0.450 ns after the mean at slow (0.335 ns at typical,
-0.250 ns at fast), against the 0.5 ns port skew limit. A chip that takes the
+channel, stood 0.327 ns after the mean at slow (0.252 ns at typical,
+0.191 ns at fast), against the 0.5 ns port skew limit. A chip that takes the
 derivative must balance its tree to these means in the same way as for the
 base. `make square-views` writes the derivative's views to
-`build/igloo_ifu_square/views/base`, from its closure database. Built from
-a closure database identical by MD5 to full8's and read back by
-`make square-views-check`, they gave setup +0.076 ns at slow and hold
-+0.050 ns at fast on the netlist with the views' SPEF and SDC.
+`build/igloo_ifu_square/views/base`, from its last round's database.
+Built from the make rule's last round on full13's closure database (the
+database that run square4's sign-off read, with the configuration's fill
+cells) and read back by `make square-views-check` (VIEWS CHECK PASS), they
+gave setup +0.180 ns at slow and hold +0.039 ns at fast on the netlist with
+the views' SPEF and SDC, 417 signal pins, 24 VDD and 24 VSS shapes on
+TopMetal1, 204 setup, 202 hold and 191 clock-to-output arcs in each model
+(fast to slow median 0.44, highest 0.45) and 48,964 instances in both
+netlists.
 
 Hand-off views
 --------------
@@ -428,30 +431,29 @@ error, or a view that disagrees with the others:
 `make views-check-fault` runs the same check on the base views with the slow
 model copied over the fast one, and must fail on the fast clock-to-output.
 
-The views of release 1.5's databases (run full13) were not built, so the
-figures below are release 1.4's layout's. On the views of closure4 and eco4
-both revisions passed. The release run
-full5 gave databases identical to those two, and its views, built and read
-back again, gave the same lines:
+The views of run full13's closure and ECO databases were built and read
+back by `make views views-check` (and `make views-check-fault` failed on its
+fast clock-to-output, as it must), from the checkout of commit 87bcf40:
 
 ================================== ========================== ==========================
-read-back                          base (closure4)            ECO (eco4)
+read-back                          base (full13 closure)      ECO (full13)
 ================================== ========================== ==========================
 signal pins, against netlist ports 417 of 417                 417 of 417
 VDD, VSS shapes on TopMetal1       31, 31                     31, 31
 setup, hold, clock-to-output arcs  204, 202, 191 in each view 204, 202, 191 in each view
 fast to slow clock-to-output       median 0.43, highest 0.44  median 0.43, highest 0.44
-instances in both netlists         47,999                     48,141
-setup, hold at slow (func)         +0.095, +0.295 ns          +0.043, +0.272 ns
-setup, hold at fast (func)         +2.355, +0.079 ns          +2.356, +0.056 ns
-setup, hold at slow (shift)        +27.805, +0.295 ns         +27.806, +0.272 ns
+instances in both netlists         48,497                     48,653
+setup, hold at slow (func)         +0.169, +0.197 ns          +0.044, +0.264 ns
+setup, hold at fast (func)         +2.336, +0.028 ns          +2.330, +0.050 ns
+setup, hold at slow (shift)        +27.676, +0.197 ns         +27.670, +0.264 ns
 ================================== ========================== ==========================
 
-The slacks on the views equal the sign-off figures of both runs. In every
-session 530 drivers have no parasitics, and each connects to nothing: 496
-dummy loads of the clock tree, the unread inputs `axi_rlast` and
-`axi_rresp[0]`, and the unused outputs `A_DOUT[24]` to `A_DOUT[31]` of the
-four tag SRAMs. The netlist with supply pins draws a warning at each supply
+The slacks on the views equal full13's sign-off figures within 1 ps. In
+every session 521 drivers have no wire and so no parasitics. They were not
+listed one by one on these views; on release 1.4's, where there were 530,
+each connected to nothing: 496 dummy loads of the clock tree, the unread
+inputs `axi_rlast` and `axi_rresp[0]`, and the unused outputs `A_DOUT[24]`
+to `A_DOUT[31]` of the four tag SRAMs. The netlist with supply pins draws a warning at each supply
 connection, since neither the standard-cell Liberty nor OpenSTA's reading of
 the SRAM Liberty has supply pins. The GDS view is the flow's own file and is
 not read back.

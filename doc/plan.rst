@@ -988,30 +988,34 @@ the transition limit, so the fourth change splits a clock net for its
 register pins alone. On that database the stage then puts one repeater,
 for the one register pin over the limit before the stage.
 
-The root gates' macro loads were not split by row, and the tag compare
-branches were not brought earlier: both would rebuild the tree and route
-the derivative again, while the tree's port skew before the closure stage
-(0.449 ns at slow) is within the limit.
+The root gates' macro loads are not split by row. The stage splits clock
+nets for register pins only, and leaves buffer and gate inputs to the
+transition limit; the worst, a repeater input, reads 0.72 ns at slow in the
+stage's own session. The fetch tree net that reaches from the southern
+capture channel to the northern one is still routed round the data ways'
+west end, so a later change on that net must keep its route off the
+macros.
 
-The margin is therefore small. The tag compare branch buffers put six port
-registers in the southern channel about 0.45 ns after the registers' mean
-(0.450 ns at slow in sign-off against the 0.5 ns limit), and any closure
-change in their clock path takes the margin, as the two repeaters of square3
-did. The stage splits clock nets for register pins only, and leaves buffer
-and gate inputs to the transition limit; the worst, a repeater input, reads
-0.72 ns at slow in the stage's own session. The fetch tree net that reaches
-from the southern capture channel to the northern one is still routed round
-the data ways' west end, so a later change on that net must keep its route
-off the macros.
+The derivative's final database is a last round on its closure database
+(`flow/eco/round.tcl`), with two edits where the routed layout shows their
+cause, after which only the nets that they touch are routed again:
 
-On the RTL of commit 2c3cf8c (run full13) the margin is used up: the same
-southern tag compare registers stand 0.516 ns after the mean at slow, and
-the closure stage leaves one hold miss, -0.055 ns at fast on data way 1's
-`A_ADDR[2]` behind a wire buffer that the stage put in, which its hold repair
-had read as met on estimated parasitics before routing. A hold round on the
-closure database left the same miss. The derivative is therefore not signed
-off on this RTL. The next attempt has to bring those tag compare branches
-earlier in the tree and repair that hold path on routed parasitics.
+- Far-side clock branches. Behind each gate branch buffer the tree builder
+  puts two single-load levels of its own at the buffer's place, since it
+  takes the buffer for a lone sink. The round removes the second level and
+  the branch buffer, so that the first drives the branch's tree root. On the
+  RTL of commit 2c3cf8c that takes the four branches' registers 0.21 ns
+  earlier at slow; before it, six tag compare port registers in the southern
+  channel stood 0.516 ns after the port registers' mean (0.5 ns allowed),
+  and after it the worst stands 0.327 ns after it (runs full13 and square4).
+- Hold on routed parasitics. The closure stage judges a buffer that its last
+  slew repair puts in on estimated parasitics, and one such wire buffer in
+  front of data way 1's `A_ADDR[2]` read +0.057 ns at fast before routing
+  and -0.055 ns after it. The round puts a delay cell in front of every
+  endpoint under 0.03 ns of hold at fast on the routed extraction, the
+  smallest of the kit's three that meets the margin while setup at slow
+  keeps 0.1 ns; there it is that pin, with an `sg13g2_dlygate4sd2_1`, and
+  the worst hold after the round's own routing is +0.039 ns.
 
 Verification plan
 -----------------

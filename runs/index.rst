@@ -491,6 +491,16 @@ stage of that run.
      - 0
      - 917,081
      - 54.30%
+   * - square4
+     - 87bcf40
+     - square derivative, last round and GDS (on full13's closure database)
+     - +0.180
+     - 0.00
+     - +0.039
+     - 0
+     - 0
+     - 916,733
+     - 54.29%
 
 The real1 and real3 figures are the placement reports of those runs, and the
 real1 WNS is before setup repair. The full1 clock tree row is the flow's
@@ -515,7 +525,8 @@ release bars on databases identical to full6's. The full7 square2 rows are
 the flow's stage hooks, and the routed row the closure script's reading
 before its repairs, on sign-off's parasitics; its placement is square1's. The
 square3 row is sign-off's, in a run that failed only its port skew. The
-full8 to full13 rows are their release sign-offs' figures.
+full8 to full13 rows are their release sign-offs' figures. The square4 row
+is sign-off's, in a run that recorded the derivative's figures.
 
 Releases
 --------
@@ -631,3 +642,4 @@ Records
    full11
    full12
    full13
+   square4

@@ -96,9 +96,9 @@ repository. The test command is `make test`, which CI runs.
 | `make signoff` | the three layouts to GDS, then the three sign-offs one after another, each with the project's checks; `SIGNOFF_FLAGS=--release` applies the release bars beside the lock; figures are recorded by `signoff run CONFIG --record` in a run of its own |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `closure` | the base flow by stage, in `build/igloo_ifu`, with a database after each stage; `closure` repairs the routed base's last misses on sign-off's parasitics |
 | `make eco`, `make eco-gds` | the ECO revision from the base's final (closure) database |
-| `make square-TARGET` | any target for the derivative, in `build/igloo_ifu_square` |
+| `make square-TARGET` | any target for the derivative, in `build/igloo_ifu_square`; `make square-final-layout` builds its final database, the last round after its closure stage |
 | `make views`, `make views-check` | each revision's hand-off views (GDS, LEF, Liberty and SPEF at slow and fast, netlists, SDC per mode), and their read-back in fresh sessions |
-| `make project-checks` | scan shift, the reset check, utilization and hold-buffer share, the idle ratio and the slew window, each also on a bad input, on the database that `FINAL_ODB` names (`make signoff` names the closure stage's, whose corner SPEF files the idle ratio needs); the reset check reads the RTL |
+| `make project-checks` | scan shift, the reset check, utilization and hold-buffer share, the idle ratio and the slew window, each also on a bad input, on the database that `FINAL_ODB` names (`make signoff` names the final database, the closure stage's or the derivative's last round's, whose corner SPEF files the idle ratio needs); the reset check reads the RTL |
 | `make signoff-extra-drc EXTRA_DRC_VARIANT=closure` (or `eco`) | the kit's extra DRC rules on a revision's final GDS |
 | `make gds-compare GDS_B=FILE`, `make gds-compare-fault` | a GDS against the base's final one, shape by shape; the fault run must fail on the base against the ECO |
 | `make address-reach`, `make clock-report` | address bits that the bench never toggles; insertion and skew by root gate, and hold buffers on macro inputs |
@@ -155,8 +155,14 @@ Other open items:
 - One of the derivative's fetch tree nets routes round the data ways (the
   plan's section Changes after the first layout).
 - The closure stage repairs hold on estimated parasitics for the nets that it
-  changes, so a miss that only its routing makes stays (the derivative in
-  run full13).
+  changes, so a miss that only its routing makes stays. The derivative's
+  last round puts delay cells in front of such misses on the routed
+  extraction; the base's closure stage has no such round and ended with its
+  hold met.
+- The derivative's tree is still built with two single-load levels in front
+  of each far-side branch buffer, which its last round removes after routing
+  (the plan's section Changes after the first layout); a new layout of the
+  derivative carries them through placement, tree and routing.
 - A ring walk that meets a burst's last beat or a line write still due is
   reached only by the ring run's sweep of command timings (once and five
   times on this bench), not forced.
