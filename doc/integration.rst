@@ -78,8 +78,9 @@ from a zero-delay simulation, which leaves glitch power out, so the dynamic
 figures are estimates.
 
 The figures come from the final databases of release run full13 (commit
-2a677b0), as its idle-ratio checks printed them; the derivative's is the
-layout that full13 did not sign off.
+2a677b0), as its idle-ratio checks printed them; the derivative's row is its
+closure database, before the last round (whose idle ratio in run full14 was
+3.54% at slow).
 In milliwatts, standard cells and the nine macros as the power tool groups
 them, each as leakage plus the rest:
 
@@ -293,7 +294,8 @@ Square derivative
 with a square slot. Its ports, clocks, resets, modes and port budgets are the
 base's. Only the outline and the pin edges differ. The figures below come
 from its layout on the repaired RTL of commit 2c3cf8c: the last round
-(run square4) on release run full13's closure database.
+(run square4) on release run full13's closure database, which release run
+full14 rebuilt identical by MD5.
 
 The core is 1,812.96 by 1,814.40 um and the block 1,860.00 by 1,859.76 um
 (1.0001:1), with the core 23.52 um inside the east and west edges and
@@ -314,7 +316,7 @@ The macros fill the east part of the block in one column of data and tag
 ways, so the AXI and test pins are confined to the west strip. The supply
 pins are the base's TopMetal1 stripes, a VSS and VDD pair every 75.6 um
 across the full width, and the block keeps the same 2% share of the static
-drop. Sign-off in full8, feeding the TopMetal1 pins, read 0.67 mV (0.056%)
+drop. Sign-off in full14, feeding the TopMetal1 pins, read 0.74 mV (0.062%)
 on the worse rail.
 
 `clk` enters at the middle of the west edge and a trunk of three buffers over

@@ -1212,8 +1212,7 @@ Status
 ~~~~~~
 
 The run table lists every layout run with its figures, and the release
-table beside it lists releases 1.0 to 1.5 with their commits, runs, changes
-and sign-off results. Release 1.5 (run full13) lays out the repaired RTL and
-signs off the base and the ECO revision; the square derivative is not signed
-off on it (section Changes after the first layout), and release 1.4 (run
-full11) remains its signed-off layout, on the earlier RTL.
+table beside it lists releases 1.0 to 1.6 with their commits, runs, changes
+and sign-off results. Release 1.6 (run full14) lays out the repaired RTL and
+signs off the base, the ECO revision and the square derivative, whose final
+database is its last round (section Changes after the first layout).

@@ -501,6 +501,26 @@ stage of that run.
      - 0
      - 916,733
      - 54.29%
+   * - full14
+     - 8d70592 (RTL of 2c3cf8c)
+     - release run: base and ECO to sign-off (databases as full13)
+     - +0.169 / +0.044
+     - 0.00
+     - +0.028 / +0.050
+     - 0
+     - 0
+     - 912,342 (base)
+     - 54.21%
+   * - full14
+     - 8d70592 (RTL of 2c3cf8c)
+     - square derivative, last round, to release sign-off
+     - +0.180
+     - 0.00
+     - +0.039
+     - 0
+     - 0
+     - 916,733
+     - 54.29%
 
 The real1 and real3 figures are the placement reports of those runs, and the
 real1 WNS is before setup repair. The full1 clock tree row is the flow's
@@ -525,7 +545,7 @@ release bars on databases identical to full6's. The full7 square2 rows are
 the flow's stage hooks, and the routed row the closure script's reading
 before its repairs, on sign-off's parasitics; its placement is square1's. The
 square3 row is sign-off's, in a run that failed only its port skew. The
-full8 to full13 rows are their release sign-offs' figures. The square4 row
+full8 to full14 rows are their release sign-offs' figures. The square4 row
 is sign-off's, in a run that recorded the derivative's figures.
 
 Releases
@@ -539,7 +559,8 @@ rebuilt the base's and the ECO's databases identical by MD5 to full4's,
 closure4's and eco4's, and from full8 on the derivative's to full8's, except
 the global-route databases, which differ between runs while the routed ones
 are equal (the run records give each comparison), until release 1.5, whose
-RTL change gives new databases.
+RTL change gives new databases; full14 rebuilt full13's up to the closure
+stages identical by MD5.
 
 .. list-table::
    :header-rows: 1
@@ -607,6 +628,15 @@ RTL change gives new databases.
        c72c1bc recorded the new count; every project check passing.
        Derivative: SIGNOFF FAIL on hold (-0.055 ns), port skew (0.516 ns)
        and record, so not signed off on this RTL
+   * - 1.6
+     - RELEASE16
+     - full14, on 8d70592
+     - the square derivative's last round after its closure stage (the
+       tree's redundant levels before its far-side clock branches removed,
+       a delay cell on the routed layout's one hold miss); the derivative's
+       figures recorded from run square4
+     - SIGNOFF PASS: base 30, ECO 31, derivative 30, every project check
+       passing in one invocation (3 h 9 min); 26 of 30 mutants in each draw
 
 Run full12 repeated release 1.4's run on a new machine, on commit 10a4ec2
 (documents changed only), and rebuilt every database equal to full11's by
@@ -643,3 +673,4 @@ Records
    full12
    full13
    square4
+   full14

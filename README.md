@@ -18,54 +18,54 @@ them, the next-fetch logic in the central band.
 
 ## Status
 
-**Release 1.5** is commit 425c293, whose documents first stated it, and
-later commits change documents only. Its run, full13, was `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` on a clean
-checkout of commit 2a677b0 beside the lock, in an empty build folder. It lays
-out the RTL frozen at commit 2c3cf8c, which repairs four faults of release
-1.4: a ring invalidate that stopped fetch, an errored line served from the
-line buffer after a redirect in WFI, a replaced way pointer write that never
-came due in a short loop, and a configuration word that a ring reset could
-change while the core loaded it. The bench checks each repair directly.
+**Release 1.6** is commit RELEASE16, whose documents first state it. Its run,
+full14, was `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` on a clean
+checkout of commit 8d70592 beside the lock, in an empty build folder. It
+lays out the RTL frozen at commit 2c3cf8c, which repairs four faults of
+release 1.4: a ring invalidate that stopped fetch, an errored line served
+from the line buffer after a redirect in WFI, a replaced way pointer write
+that never came due in a short loop, and a configuration word that a ring
+reset could change while the core loaded it. The bench checks each repair
+directly.
 
-- The **base** and the **ECO revision** are **signed off**: SIGNOFF PASS with
-  30 and 31 checks in sign-offs run again with the release bars on
-  full13's databases after the moved exception count was recorded (commit
-  c72c1bc); full13's own sign-offs had failed on that record item alone.
-  Every project check passed in full13.
-- The **square derivative is not signed off** on the new RTL. Its closure
-  stage left one hold miss that its own routing made (-0.055 ns at fast on a
-  data way address pin), the port skew rose to 0.516 ns at slow (0.5 ns
-  allowed), and its recorded wire length moved by 6%. Release 1.4's derivative
-  (commit 9a95e21, run full11) remains the signed-off one, on the old RTL.
+- The **base**, the **ECO revision** and the **square derivative** are
+  **signed off**: SIGNOFF PASS with 30, 31 and 30 checks in that one
+  invocation, and every project check passed with its fault run.
+- The derivative's final database is a last round after its closure stage:
+  it removes the tree's two redundant levels in front of each far-side clock
+  branch (port skew 0.516 ns before, 0.327 ns after, 0.5 allowed) and puts a
+  delay cell on the routed layout's one hold miss (-0.055 ns before, +0.039
+  ns after at fast). Its recorded figures come from run square4, the same
+  round on full13's closure database, routed identically.
 
 Every flow script runs on the new layout; no ECO patch or metal change of an
 earlier layout is left to apply. The runs index lists every release and run.
 
 ## Targets and results
 
-| target | specification | base | ECO revision | square derivative (not signed off) |
+| target | specification | base | ECO revision | square derivative |
 |---|---|---|---|---|
-| core clock, setup | 8.333 ns at 1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty | +0.169 ns at slow (+1.56 typical, +2.33 fast) | +0.044 ns at slow (+1.56 typical, +2.33 fast) | +0.180 ns at slow (+1.66 typical, +2.37 fast) |
-| hold | base 0.04 ns, ECO 0.06 ns uncertainty | +0.028 ns at fast | +0.050 ns at fast | **-0.055 ns at fast**, one endpoint |
+| core clock, setup | 8.333 ns at 1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty | +0.169 ns at slow (+1.56 typical, +2.33 fast) | +0.044 ns at slow (+1.56 typical, +2.33 fast) | +0.180 ns at slow (+1.67 typical, +2.37 fast) |
+| hold | base 0.04 ns, ECO 0.06 ns uncertainty | +0.028 ns at fast | +0.050 ns at fast | +0.039 ns at fast |
 | maximum transition | base 1.2 ns, ECO 0.8 ns | no pin over (worst 0.480 ns, a macro input's 0.595 ns limit) | no pin over (worst 0.711 ns of 0.8) | no pin over |
 | clock slew | 150 ps at typical | 113.8 ps | 111.1 ps | 140.2 ps |
-| clock insertion (`clk`, sign-off's mean) | none stated | 2.34 ns slow, 1.50 typical, 1.03 fast; port skew 0.156 ns at slow | 2.34 ns slow, 1.50 typical, 1.03 fast | 2.48 ns slow; **port skew 0.516 ns** at slow (0.5 allowed) |
+| clock insertion (`clk`, sign-off's mean) | none stated | 2.34 ns slow, 1.50 typical, 1.03 fast; port skew 0.156 ns at slow | 2.34 ns slow, 1.50 typical, 1.03 fast | 2.48 ns slow, 1.59 typical, 1.10 fast; port skew 0.327 ns at slow |
 | ECO size | at most 3% of cells touched | | 0.59%: 155 added, 54 resized, 38 resized and moved; 1 antenna diode not counted | |
 | fetch behaviour | one packet per cycle on sequential hits; one bubble after a predicted-taken BTB hit; at most 5 cycles from a redirect to its first packet on a hit; one replayed fetch for a stale way pointer | 1000 packets per kcycle; 1 bubble; 4 cycles, 5 in the three cases that the interface names; 2 cycles at decode | same | same |
-| cell count | about 31,000 | 32,106 logic cells (buffers and ties aside), 37,115 at synthesis; 48,488 placed | 48,644 placed | 48,962 placed |
-| outline | 1.6:1 at 53% | die 2,352.48 by 1,470.42 um (1.600:1); 54.21% used | 54.28% used | die 1,860.00 by 1,859.76 um (1.0001:1); 54.30% used |
+| cell count | about 31,000 | 32,106 logic cells (buffers and ties aside), 37,115 at synthesis; 48,488 placed | 48,644 placed | 48,955 placed |
+| outline | 1.6:1 at 53% | die 2,352.48 by 1,470.42 um (1.600:1); 54.21% used | 54.28% used | die 1,860.00 by 1,859.76 um (1.0001:1); 54.29% used |
 | static IR drop | 3% per rail, 2% kept by the block | 0.071% (0.85 mV) | 0.071% (0.85 mV) | 0.062% (0.74 mV) |
 | DRC, LVS | no marker, every pin on its net | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean |
 | power | none stated | 58.0 mW on the workload at typical (estimate) | 58.0 mW (estimate) | 60.7 mW (estimate) |
-| idle power | at most 15% of full load, at the slow corner | 4.18% at slow (1.74 against 41.7 mW); 4.06% at typical | 4.18% at slow | 3.53% at slow; 3.42% at typical |
+| idle power | at most 15% of full load, at the slow corner | 4.18% at slow (1.74 against 41.7 mW); 4.06% at typical | 4.18% at slow | 3.54% at slow |
 | hold buffers | under 8% of cell area | 2,971, 5.32% | 2,976, 5.31% | 2,877, 5.12% |
 | scan | full scan, one chain group per clock | 8 chains shift on the final netlist: 7 on `clk` of 1,000 to 1,005 flops, 1 on `ring_clk` of 54 | 8 chains shift | 8 chains shift (1,000 to 1,006 flops on `clk`) |
 | mutants | 26 of 30 (85%), 14 of 20 in control | 26 of 30, 20 of 20 in control | the same | the same |
 | coverage | 90% of lines and branches | 99.6% of lines, 99.2% of branches | same | same |
 
-Every figure comes from run full13: its sign-off reports (the base's and the
-ECO's sign-offs run again gave the same figures), its project checks, and its
-closure and ECO logs for the ECO's touched cells. Placed counts are sign-off's
+Every figure comes from run full14 (commit 8d70592): its sign-off reports,
+its project checks, and for the ECO's touched cells the ECO log of full13,
+whose databases full14 rebuilt identical by MD5. Placed counts are sign-off's
 (standard cells without fill). The extra DRC rules were not run on these
 databases. Power figures are estimates at the typical corner. Bench figures
 come from the frozen RTL and hold on every configuration's netlist.
@@ -75,12 +75,14 @@ come from the frozen RTL and hold on every configuration's netlist.
 `igloo_ifu_square` is the base's netlist in a square die of 1,860.00 by
 1,859.76 um (3,459,154 um2), with the memory port on the north edge, decode,
 execute and the clock on the west, the ring on the east and test on the
-south; its ports, clocks, modes and limits are the base's. On the new RTL its
-closure stage added 55 cells and 1 antenna diode, touching 0.22% of the
-base's cells, and sign-off failed on hold, port skew and the record (run
-full13, which gives the paths). A hold round after the closure stage was tried
-and left the miss; the plan's section "Changes after the first layout" and the
-run records square1, full7, square3, full8 and full13 give its attempts.
+south; its ports, clocks, modes and limits are the base's. Its closure stage
+added 55 cells and 1 antenna diode, and its last round (`flow/eco/round.tcl`)
+removed 8 clock buffers and added 1 delay cell, routing 6 nets again (runs
+full13, square4 and full14). The plan's section "Changes after the first
+layout" gives its changes, and the run records square1, full7, square3,
+full8, full13, square4 and full14 its attempts.
+
+![square derivative's final layout](runs/square4.png)
 
 ## Using the repository
 
@@ -119,30 +121,15 @@ repository. The test command is `make test`, which CI runs.
 
 ## Open items
 
-Sign-off items open on the square derivative (run full13; signoff/pending is
-empty, so its sign-off fails on them):
-
-- hold: -0.055 ns at fast from `u_core.u_next_fetch.f1_next_packet[5]_reg` to
-  data way 1's `A_ADDR[2]`, behind a wire buffer that the closure stage put in;
-  the stage's own hold repair read the pin met before it routed, and so did a
-  second hold round on the closure database (commits aa9bcc7 to 1da5150,
-  reverted in 2fb2cda).
-- port skew: 0.516 ns at slow for six tag compare registers in the southern
-  channel (0.5 ns allowed), the 50 ps margin of release 1.4 being used up.
-- record: the wire length moved from 3.46 to 3.68 m (6%), not recorded again
-  since the layout is to change; the base's and the ECO's figures were
-  recorded from full13 in full.
-
-Other open items:
-
 - The mutant bar is met with little margin: 26 of 30 against 26 in every
   draw on this machine, where the proof of mutant 34 does not finish, so 34
   survives in place of 35 being drawn and caught.
 - Sixteen of the 87 fetch address registers keep one or two of bits 4, 6 and
   8 untoggled in single BTT entries (the plan's section Address reach;
   `make address-reach` on this bench gives the same count).
-- The kit's extra DRC rules were not run on full13's databases (112 minutes
-  each on release 1.4's).
+- The kit's extra DRC rules were not run on full14's databases (112 minutes
+  each on release 1.4's). The views of all three configurations were built
+  and read back (integration notes, section Hand-off views).
 
 ## Known weaknesses
 
