@@ -629,7 +629,7 @@ stages identical by MD5.
        Derivative: SIGNOFF FAIL on hold (-0.055 ns), port skew (0.516 ns)
        and record, so not signed off on this RTL
    * - 1.6
-     - RELEASE16
+     - 2f9abea
      - full14, on 8d70592
      - the square derivative's last round after its closure stage (the
        tree's redundant levels before its far-side clock branches removed,

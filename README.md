@@ -18,7 +18,8 @@ them, the next-fetch logic in the central band.
 
 ## Status
 
-**Release 1.6** is commit RELEASE16, whose documents first state it. Its run,
+**Release 1.6** is commit 2f9abea, whose documents first stated it, and
+later commits change documents only. Its run,
 full14, was `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` on a clean
 checkout of commit 8d70592 beside the lock, in an empty build folder. It
 lays out the RTL frozen at commit 2c3cf8c, which repairs four faults of
