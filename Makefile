@@ -116,26 +116,43 @@ final-layout: $(FINAL_RESULTS)/6_final.gds
 # The layouts first, each from the one synthesized netlist: the base revision
 # to GDS through its closure stage and then the ECO revision from that
 # database (four threads), beside the square derivative through its own
-# closure stage (SQUARE_CORES threads). Then the three sign-offs one after
-# another, each with the project's checks on its final database: the base,
-# the ECO and the derivative. So a sign-off runs with nothing else on the
-# machine: its mutant proofs are bounded in processor time, a proof that
+# closure stage and last round (SQUARE_CORES threads). Then the three
+# sign-offs one after another, each with the project's checks on its final
+# database: the base, the ECO and the derivative. No layout runs beside a
+# sign-off: its mutant proofs are bounded in processor time, a proof that
 # does not finish counts against the mutant bar, and in release 1.3, with
 # the sign-offs beside the other chain's work, one proof finished in some
-# draws and not in others. Every step
-# runs whatever the verdict of the others, and any failure fails the target.
-# The command's verdict is OPEN, with exit status 0, when every miss stands in
-# signoff/pending. SIGNOFF_FLAGS=--release applies the release bars to all
-# three configurations, which needs the lock beside the checkout.
+# draws and not in others. The antenna check on each final GDS
+# (antenna-gds in scripts/checks.mk) starts as soon as that GDS is written,
+# on one thread each, beside what follows, and its report is shown at the
+# end. Every step runs whatever the verdict of the others, and any failure
+# fails the target. The command's verdict is OPEN, with exit status 0, when
+# every miss stands in signoff/pending. SIGNOFF_FLAGS=--release applies the
+# release bars to all three configurations, which needs the lock beside the
+# checkout.
 SIGNOFF_OUT ?= build/signoff-full
 SIGNOFF_FLAGS ?=
+ANTENNA_LOGS = $(BUILD)/antenna
+ANTENNA_GDS_SQUARE = $(SQUARE_BUILD)/results/ihp-sg13g2/igloo_ifu/round/6_final.gds
 signoff: synth
-	status=0; \
+	status=0; mkdir -p $(ANTENNA_LOGS); \
 	$(SQUARE) final-layout & square=$$!; \
+	$(MAKE) --no-print-directory closure || status=1; \
+	$(MAKE) --no-print-directory antenna-gds ANTENNA_GDS=$(CLOSURE_RESULTS)/6_final.gds \
+	  ANTENNA_BUILD=$(ANTENNA_LOGS)/base > $(ANTENNA_LOGS)/base.log 2>&1 & base_antenna=$$!; \
 	$(MAKE) --no-print-directory eco-gds || status=1; \
+	$(MAKE) --no-print-directory antenna-gds ANTENNA_GDS=$(ECO_RESULTS)/6_final.gds \
+	  ANTENNA_BUILD=$(ANTENNA_LOGS)/eco > $(ANTENNA_LOGS)/eco.log 2>&1 & eco_antenna=$$!; \
 	wait $$square || status=1; \
+	$(MAKE) --no-print-directory antenna-gds ANTENNA_GDS=$(ANTENNA_GDS_SQUARE) \
+	  ANTENNA_BUILD=$(ANTENNA_LOGS)/square > $(ANTENNA_LOGS)/square.log 2>&1 & square_antenna=$$!; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(SQUARE) signoff-level || status=1; \
+	for pid in $$base_antenna:base $$eco_antenna:eco $$square_antenna:square; do \
+	  wait $${pid%%:*}; result=$$?; name=$${pid#*:}; \
+	  echo "=== antenna-gds $$name"; cat $(ANTENNA_LOGS)/$$name.log; \
+	  [ $$result -eq 0 ] || status=1; \
+	done; \
 	exit $$status
 
 signoff-base: closure

@@ -11,7 +11,8 @@ SIGNOFF_CI_CORES ?= 6
 
 test:
 	-$(MAKE) --no-print-directory synth
-	scripts/run_checks.sh --parallel signoff-function ci-flow square-ci-flow model-tests reset-x reset-x-fault
+	scripts/run_checks.sh --parallel signoff-function ci-flow square-ci-flow model-tests reset-x reset-x-fault \
+	  antenna-gds-fault
 
 signoff-function:
 	signoff run signoff/igloo_ifu.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CI_CORES) --out $(SIGNOFF_CI_OUT)
@@ -21,8 +22,9 @@ model-tests:
 
 # PROJECT CHECKS
 # The targets that signoff does not measure. project-checks runs every one,
-# and each also once on a bad input that it must reject. Only reset-x is
-# light enough for CI.
+# and each also once on a bad input that it must reject. Only reset-x and
+# the antenna check's bad input are light enough for CI. The antenna check
+# on the final GDS is not among them: make signoff runs it on its own.
 .PHONY: project-checks check-faults scan-shift reset-x utilization idle-ratio slew-window
 .PHONY: scan-shift-fault reset-x-fault utilization-fault idle-ratio-fault slew-window-fault
 .PHONY: gds-compare gds-compare-fault
@@ -31,7 +33,8 @@ project-checks:
 	scripts/run_checks.sh scan-shift reset-x utilization idle-ratio slew-window check-faults
 
 check-faults:
-	scripts/run_checks.sh scan-shift-fault reset-x-fault utilization-fault idle-ratio-fault slew-window-fault
+	scripts/run_checks.sh scan-shift-fault reset-x-fault utilization-fault idle-ratio-fault slew-window-fault \
+	  antenna-gds-fault
 
 CHECKS_BUILD ?= build/checks
 CHECK_THREADS ?= 4
@@ -133,6 +136,32 @@ reset-x-fault:
 	scripts/expect_failure.sh "RESET X FAIL" "^axi_arvalid +unknown in [1-9]" \
 	  $(MAKE) --no-print-directory reset-x RESET_X_BUILD=$(RESET_X_FAULT) \
 	  RESET_X_RTL="$(subst rtl/ifu_refill.sv,$(RESET_X_FAULT)/ifu_refill.sv,$(RTL_FILES))"
+
+# ANTENNAS IN THE GDS
+# The kit's antenna deck, made strict at run time (scripts/antenna_gds.py), on
+# the final GDS with the SRAMs' own layouts, which check_antennas and
+# sign-off judge only by their abstracts. It takes half an hour or more on a
+# thread, so make signoff runs it beside the layouts and sign-offs. The bad
+# input is an SRAM whose address pin carries 200 um of Metal2 with no diode
+# (tests/cases/antenna_fault.py), and takes seconds.
+ANTENNA_GDS ?= $(dir $(FINAL_ODB))6_final.gds
+ANTENNA_TOP ?= igloo_ifu
+ANTENNA_BUILD ?= $(CHECKS_BUILD)/antenna
+ANTENNA_THREADS ?= 1
+ANTENNA_FAULT = $(CHECKS_BUILD)/antenna-fault
+.PHONY: antenna-gds antenna-gds-fault
+
+antenna-gds:
+	$(TEST_PYTHON) scripts/antenna_gds.py --gds $(ANTENNA_GDS) --top $(ANTENNA_TOP) --out $(ANTENNA_BUILD) \
+	  --threads $(ANTENNA_THREADS)
+
+antenna-gds-fault:
+	mkdir -p $(ANTENNA_FAULT)
+	klayout -b -r tests/cases/antenna_fault.py -rd sram=$(SRAM_REF)/gds/$(TAG_RAM).gds \
+	  -rd output=$(ANTENNA_FAULT)/antenna_fault.gds
+	scripts/expect_failure.sh "ANTENNA GDS FAIL" "^over: gate .* from Metal2 up" \
+	  $(MAKE) --no-print-directory antenna-gds ANTENNA_GDS=$(ANTENNA_FAULT)/antenna_fault.gds \
+	  ANTENNA_TOP=antenna_fault ANTENNA_BUILD=$(ANTENNA_FAULT)/run
 
 # UTILIZATION AND HOLD BUFFERS
 # The outline is the floorplan's, derived for the target utilization. The

@@ -639,6 +639,40 @@ if {$turns > 0} {
   error "$turns paths turn into an extended point, so the router would read them as diagonals"
 }
 
+# MACRO DIODES
+# A repair or hold buffer that now drives a macro input, or a gate that a
+# macro output now drives, gets the diode beside it that the flow gives each
+# of them (place_macro_diodes in flow/lib/ifu.tcl). Each new diode is
+# legalized with every other cell locked, and its net is routed again.
+set known [cell_names]
+global_route -start_incremental
+set macro_diodes [place_macro_diodes]
+if {[llength $macro_diodes] > 0} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $known [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach name $macro_diodes {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+global_route -end_incremental -allow_congestion
+global_connect
+dict set kinds macro_diodes $macro_diodes
+set unrouted [unrouted_nets]
+
 # Antennas are repaired on the guides, so that the router runs once. With
 # routed nets in the block the repair keeps the wires that it draws along
 # the guides of unrouted nets to check them, so those are removed again.
@@ -760,6 +794,7 @@ foreach inst [$block getInsts] {
 dict with counts {
   lappend summary \
     "cells: $base standard cells in the base; added $added ([llength [dict get $kinds buffers]] repair buffers, [llength [dict get $kinds hold]] hold buffers, [llength [dict get $kinds setup]] setup buffers, [llength $clock_repeaters] clock repeaters) and $diodes diodes; resized in place $resized; resized and moved $resized_moved; moved alone $moved; removed $removed" \
+    "macro diodes added: [llength [dict get $kinds macro_diodes]]" \
     "touched: [format %.2f $share]% of the base by sign-off's sum of the kinds" \
     "hold buffers of the ECO: $hold_count cells, [format %.0f $hold_area] um2, [format %.2f [expr {100.0 * $hold_area / $cell_area}]]% of [format %.0f $cell_area] um2 of standard cells" \
     "hold buffers in all: [format %.0f $all_hold_area] um2, [format %.2f [expr {100.0 * $all_hold_area / $cell_area}]]% of the standard cells" \

@@ -250,6 +250,21 @@ foreach end $short_ends {
   incr index
 }
 legalize
+
+# MACRO DIODES
+# A delay cell that now drives a macro input gets the diode beside it that
+# the flow gives each macro input (place_macro_diodes in flow/lib/ifu.tcl).
+set macro_diodes [place_macro_diodes]
+foreach name $macro_diodes {
+  foreach iterm [[$block findInst $name] getITerms] {
+    touch [$iterm getNet]
+  }
+}
+if {[llength $macro_diodes] > 0} {
+  legalize
+}
+global_connect
+lappend summary "macro diodes added: [llength $macro_diodes]"
 lappend summary [report_state edited]
 
 foreach inst [$block getInsts] {

@@ -112,6 +112,14 @@ foreach net [$block getNets] {
   }
 }
 utl::report "Routing: $moved clock buffers moved across a macro to their loads"
-if {$moved + $split > 0} {
+
+# MACRO DIODES
+# A diode beside each macro input and beside each gate that a macro drives
+# (place_macro_diodes in flow/lib/ifu.tcl), before the first global route so
+# that routing and repair see them. The hook after global routing adds those
+# that repair has made necessary.
+set diodes [place_macro_diodes]
+if {$moved + $split + [llength $diodes] > 0} {
   detailed_placement
 }
+global_connect
