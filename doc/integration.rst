@@ -409,7 +409,11 @@ clock pin nearest the mean clock arrival at both corners.
 The LEF abstract carries no antenna values, so a net that crosses the block's
 edge can break the antenna rule in the chip's GDS while the router sees
 nothing. The chip should place an antenna diode (`sg13g2_antennanp`) at each
-block input and at each gate that a block output drives.
+block input and at each gate that a block output drives. Inside the block,
+each SRAM input and each gate that an SRAM drives has a diode beside it, and
+the block's GDS is checked with the gates inside the SRAMs (the plan's
+section Antenna diodes at the macros); its input ports' nets are read there
+without the chip's driver.
 
 Read-back
 ---------

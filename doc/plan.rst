@@ -406,6 +406,36 @@ stripes. The Metal5 stripes cross the macros' vertical Metal4 supply pins
 supply pins are the TopMetal1 stripes. TopMetal2 is left to the chip, and the
 flow platform's stock grid, which uses TopMetal2, is not used.
 
+Antenna diodes at the macros
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router's antenna check and sign-off judge an SRAM pin by its abstract,
+which gives each input a gate area and each output a driver. The kit's rules
+are judged on the GDS, with the gates and metal inside the SRAM, and there a
+driver or a diode protects a gate only from the metal level that joins them.
+An SRAM's own wire on an input takes up to 41% of the ratio limit of 200,
+and the route into the pin, joined to its driver only on a higher level, can
+take the rest. So every signal input of a macro, tied BIST inputs too, has
+an `sg13g2_antennanp` on its net beside it, on the rows just outside the
+macro's 40 um halo, and every standard cell input that a macro output drives
+has one beside its cell. A diode on the net within 40 um of that spot counts
+(`place_macro_diodes` in `flow/lib/ifu.tcl`). The global-route step places
+them before its first route and again after its repair; the closure and ECO
+stages and the derivative's last round add the ones that their edits make
+necessary, and route their nets. On the base that is 2,263 diodes before the
+first global route and 69 after repair (run diodes1), 12,700 um2 or 1.4% of
+the standard cell area.
+
+The project's antenna check (`make antenna-gds`, `scripts/antenna_gds.py`)
+runs a strict copy of the kit's antenna deck, written at run time, on a
+final GDS: each metal level counts in full until a driver or diode joins the
+net, and the limit without a diode applies to every net. A marker up to a
+ratio of 220 is listed as standing; any other marker fails the check. It
+takes about ten minutes on one thread, and `make signoff` runs it on each
+final GDS. Nets that enter through the block's input ports have no driver
+inside the block, so the check reads their pin and wire alone; the chip's
+driver and diode (integration notes, section Hand-off views) join them there.
+
 Clocking
 --------
 

@@ -521,6 +521,26 @@ stage of that run.
      - 0
      - 916,733
      - 54.29%
+   * - diodes1
+     - 868f7b2 (RTL of 2c3cf8c)
+     - base with macro diodes, global route
+     - -0.030
+     - -0.11
+     - +0.099
+     - 0
+     - not run
+     - not counted
+     - not counted
+   * - diodes1
+     - 868f7b2 (RTL of 2c3cf8c)
+     - base with macro diodes, GDS (no closure stage)
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0
+     - 920,563
+     - 54.46%
 
 The real1 and real3 figures are the placement reports of those runs, and the
 real1 WNS is before setup repair. The full1 clock tree row is the flow's
@@ -546,7 +566,9 @@ the flow's stage hooks, and the routed row the closure script's reading
 before its repairs, on sign-off's parasitics; its placement is square1's. The
 square3 row is sign-off's, in a run that failed only its port skew. The
 full8 to full14 rows are their release sign-offs' figures. The square4 row
-is sign-off's, in a run that recorded the derivative's figures.
+is sign-off's, in a run that recorded the derivative's figures. The diodes1
+global-route row is the flow's stage hook, and its GDS row the project's
+area count; neither was signed off.
 
 Releases
 --------
@@ -674,3 +696,4 @@ Records
    full13
    square4
    full14
+   diodes1

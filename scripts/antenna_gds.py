@@ -4,19 +4,20 @@
 check_antennas and sign-off judge antennas on the SRAMs' abstracts, which
 give each input a gate area and each output a driver. The kit's antenna deck
 reads the GDS but counts a driver or diode that only a higher metal joins.
-This check writes a stricter copy of the kit's deck at run time (the same
-three edits as the customer's command in the ECO requirements for antenna
-faults): a driver or diode protects a gate only from the metal levels at and
-above the one that joins them, and the per-net diode waiver is removed, so
-the metal ratio limit without a diode (Ant.b, 200) applies to every net.
-The deck is the kit's, read from PDK_ROOT; nothing of it is kept here.
+This check writes a stricter copy of the kit's deck at run time, with three
+edits: each metal level's ratio is 0 on a net whose diffusion (a driver or a
+diode) that level already joins, and otherwise counts in full, and the
+deck's per-net diode flag is cleared, so that the limit without a diode
+(Ant.b, 200) applies to every net. The deck is the kit's, read from
+PDK_ROOT; nothing of it is kept here.
 
 The check passes when the deck ran to its last rule and every marker is an
-Ant.b marker whose cumulative ratio is at most --stand (220: a ratio up to
-220 against the limit of 200 may stand). Every marker is printed with its
-ratio and the centre of its gate. A missing deck, an edit that no longer
-matches, a failed run, a missing report or a marker that cannot be read
-fails it.
+Ant.b marker whose cumulative ratio is at most --stand (220 by default:
+such a marker, over the limit of 200, is listed as standing). Every gate
+with a marker is printed with its worst ratio, the lowest metal level
+over the limit and the centre of its gate. A missing deck, an edit that no
+longer matches, a failed run, a missing report or a marker that cannot be
+read fails it.
 
 Usage: antenna_gds.py --gds GDS --top CELL --out DIR [--threads N] [--stand R]
 """
@@ -28,8 +29,8 @@ import subprocess
 import sys
 import xml.etree.ElementTree as ET
 
-# Each edit, as the customer's sed command makes it: the text, its
-# replacement, and the number of deck lines that it must change.
+# Each edit: the text, its replacement, and the number of deck lines that it
+# must change.
 EDITS = [
     ("area(d) > 0.16 ? 1 : 0", "0", 1),
     ("{ var =>", '{ "d" => diode, var =>', 1),

@@ -9,6 +9,7 @@ set height [expr {int(ceil([$die dy] / $scale))}]
 # Each pixel gets the share of its area that cells cover.
 set cover [lrepeat [expr {$width * $height}] 0.0]
 set macros {}
+set diodes {}
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if {[[$inst getMaster] isBlock]} {
@@ -17,6 +18,9 @@ foreach inst [$block getInsts] {
   }
   if {[[$inst getMaster] isFiller]} {
     continue
+  }
+  if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+    lappend diodes [list [expr {int(([$box xMin] - [$die xMin]) / $scale)}] [expr {int(([$die yMax] - [$box yMax]) / $scale)}]]
   }
   set column [expr {int(([$box xMin] - [$die xMin]) / $scale)}]
   set row [expr {int(([$die yMax] - [$box yMax]) / $scale)}]
@@ -31,7 +35,8 @@ proc inside {box column row scale die} {
 }
 
 # PIXELS
-# Macros grey, cells green by density, pins red, empty core black.
+# Macros grey, cells green by density, antenna diodes yellow, pins red,
+# empty core black.
 set pins {}
 foreach bterm [$block getBTerms] {
   foreach pin [$bterm getBPins] {
@@ -58,6 +63,16 @@ for {set row 0} {$row < $height} {incr row} {
     append line [binary format ccc {*}$color]
   }
   append image $line
+}
+proc mark {image width height column row color} {
+  set column [expr {max(0, min($column, $width - 1))}]
+  set row [expr {max(0, min($row, $height - 1))}]
+  set offset [expr {$row * (3 * $width + 1) + 1 + 3 * $column}]
+  return [string replace $image $offset [expr {$offset + 2}] [binary format ccc {*}$color]]
+}
+foreach diode $diodes {
+  lassign $diode column row
+  set image [mark $image $width $height $column $row {255 210 0}]
 }
 foreach pin $pins {
   lassign $pin column row
