@@ -646,7 +646,7 @@ if {$turns > 0} {
 # legalized with every other cell locked, and its net is routed again.
 set known [cell_names]
 global_route -start_incremental
-set macro_diodes [place_macro_diodes]
+set macro_diodes [place_macro_diodes all]
 if {[llength $macro_diodes] > 0} {
   set locked {}
   foreach inst [$block getInsts] {

@@ -254,7 +254,7 @@ legalize
 # MACRO DIODES
 # A delay cell that now drives a macro input gets the diode beside it that
 # the flow gives each macro input (place_macro_diodes in flow/lib/ifu.tcl).
-set macro_diodes [place_macro_diodes]
+set macro_diodes [place_macro_diodes all]
 foreach name $macro_diodes {
   foreach iterm [[$block findInst $name] getITerms] {
     touch [$iterm getNet]

@@ -147,13 +147,21 @@ proc ifu_report_slack {stage} {
 # sg13g2_antennanp beside it, on the rows just outside the macro's halo, and
 # every standard cell input that a macro output drives gets one beside its
 # cell. The procedure adds only the diodes that are missing, so a stage that
-# changes the nets at a macro calls it again; it returns the new diodes,
-# which the caller legalizes (detailed_placement) and connects to the supply
-# (global_connect). Diodes are named macro_diode_N.
+# changes the nets at a macro calls it again; it returns the new diodes.
+#
+# Each diode goes to the free site nearest its spot, FIRM, so that the
+# detailed placer does not push it away from a crowded macro edge. With mode
+# "fixed" only fixed cells, hard blockages and diodes take room, and the
+# detailed placer then moves the other cells off the diodes; with mode "all"
+# every placed cell takes room, for stages that lock the other cells or keep
+# their wires. A diode with no free site within reach is left PLACED at its
+# spot for the detailed placer. The caller legalizes (detailed_placement)
+# and connects the supply (global_connect). Diodes are named macro_diode_N.
 set ::macro_diode_cell sg13g2_antennanp
-# A diode on the net within this distance of the spot counts as beside it,
-# which leaves room for legalization along a crowded macro edge.
+# A diode on the net within this distance of the spot counts as beside it.
 set ::macro_diode_reach_um 40.0
+# How far from its spot a diode may be put, in x and in y
+set ::macro_diode_search_um {60.0 40.0}
 
 proc is_antenna_cell {inst} {
   return [expr {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"}]
@@ -209,16 +217,147 @@ proc has_diode_near {net spot} {
   return 0
 }
 
-proc place_macro_diodes {} {
+# ROW ROOM
+# ::diode_rows holds each row as a list of its y, x range, site width,
+# orientation and taken intervals (sorted by x once built), ::diode_row_ys
+# the rows' distinct lower edges in order, and ::diode_rows_at the rows at
+# each lower edge.
+proc diode_rows_build {mode} {
+  set block [ifu_block]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box yMin] [$box yMax] [$box xMin] [$box xMax] \
+      [[$row getSite] getWidth] [$row getOrient] {}]
+  }
+  set ::diode_rows $rows
+  set ::diode_rows_at [dict create]
+  set index 0
+  foreach row $rows {
+    dict lappend ::diode_rows_at [lindex $row 0] $index
+    incr index
+  }
+  set ::diode_row_ys [lsort -integer [dict keys $::diode_rows_at]]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || ![$inst isPlaced]} {
+      continue
+    }
+    if {$mode eq "all" || [$inst isFixed] || [is_antenna_cell $inst]} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      lappend boxes [$blockage getBBox]
+    }
+  }
+  foreach box $boxes {
+    diode_rows_take [$box xMin] [$box yMin] [$box xMax] [$box yMax] 0
+  }
+  set index 0
+  foreach row $::diode_rows {
+    lset ::diode_rows $index 6 [lsort -integer -index 0 [lindex $row 6]]
+    incr index
+  }
+}
+
+# The indices of the rows whose lower edge lies in [y0, y1)
+proc diode_rows_between {y0 y1} {
+  set found {}
+  set at [lsearch -bisect -integer $::diode_row_ys $y0]
+  if {$at < 0} {
+    set at 0
+  }
+  for {} {$at < [llength $::diode_row_ys]} {incr at} {
+    set y [lindex $::diode_row_ys $at]
+    if {$y >= $y1} {
+      break
+    }
+    lappend found {*}[dict get $::diode_rows_at $y]
+  }
+  return $found
+}
+
+proc diode_rows_take {x0 y0 x1 y1 {sorted 1}} {
+  # A row whose lower edge lies up to one row height below y0 can reach it
+  set below [dbu 4.0]
+  foreach index [diode_rows_between [expr {$y0 - $below}] $y1] {
+    lassign [lindex $::diode_rows $index] ylo yhi xlo xhi site orient taken
+    if {$ylo < $y1 && $yhi > $y0 && $xlo < $x1 && $xhi > $x0} {
+      lappend taken [list $x0 $x1]
+      if {$sorted} {
+        set taken [lsort -integer -index 0 $taken]
+      }
+      lset ::diode_rows $index 6 $taken
+    }
+  }
+}
+
+# The free site nearest the spot for a cell of the given width, as a list of
+# x, y and orientation, or an empty list when none lies within the search.
+proc diode_rows_find {spot width} {
+  lassign $spot x y
+  lassign $::macro_diode_search_um search_x search_y
+  set search_x [dbu $search_x]
+  set search_y [dbu $search_y]
+  set best {}
+  set best_cost 0
+  foreach index [diode_rows_between [expr {$y - $search_y - [dbu 4.0]}] [expr {$y + $search_y}]] {
+    lassign [lindex $::diode_rows $index] ylo yhi xlo xhi site orient taken
+    set dy [expr {abs(($ylo + $yhi) / 2 - $y)}]
+    if {$dy > $search_y || $xhi < $x - $search_x || $xlo > $x + $search_x} {
+      continue
+    }
+    # The free gaps of the row, each as the first and last x where the cell fits
+    set start $xlo
+    set gaps {}
+    foreach interval $taken {
+      lassign $interval t0 t1
+      if {$t0 - $start >= $width} {
+        lappend gaps [list $start [expr {$t0 - $width}]]
+      }
+      set start [expr {max($start, $t1)}]
+    }
+    if {$xhi - $start >= $width} {
+      lappend gaps [list $start [expr {$xhi - $width}]]
+    }
+    foreach gap $gaps {
+      lassign $gap g0 g1
+      # Site-aligned x nearest the spot's left edge within the gap
+      set want [expr {min(max($x - $width / 2, $g0), $g1)}]
+      set sites [expr {round(double($want - $xlo) / $site)}]
+      set cx [expr {$xlo + $sites * $site}]
+      if {$cx < $g0} {
+        set cx [expr {$xlo + int(ceil(double($g0 - $xlo) / $site)) * $site}]
+      }
+      if {$cx > $g1} {
+        set cx [expr {$xlo + int(floor(double($g1 - $xlo) / $site)) * $site}]
+      }
+      if {$cx < $g0 || $cx > $g1} {
+        continue
+      }
+      set cost [expr {abs($cx + $width / 2 - $x) + $dy}]
+      if {abs($cx + $width / 2 - $x) <= $search_x && ($best eq {} || $cost < $best_cost)} {
+        set best [list $cx $ylo $orient]
+        set best_cost $cost
+      }
+    }
+  }
+  return $best
+}
+
+proc place_macro_diodes {{mode fixed}} {
   set block [ifu_block]
   set master [[ord::get_db] findMaster $::macro_diode_cell]
   if {$master eq "NULL"} {
     error "no cell $::macro_diode_cell in the libraries"
   }
-  set pin [lindex [$master getMTerms] 0]
+  set pin ""
   foreach mterm [$master getMTerms] {
     if {[$mterm getSigType] eq "SIGNAL"} {
-      set pin $mterm
+      set pin [$mterm getName]
     }
   }
   set index 0
@@ -250,22 +389,38 @@ proc place_macro_diodes {} {
     }
   }
   set added {}
+  set unplaced 0
   set width [$master getWidth]
   set height [$master getHeight]
+  set rows_built 0
   foreach entry $spots {
     lassign $entry net spot
     if {[has_diode_near $net $spot]} {
       continue
     }
-    lassign $spot x y
+    if {!$rows_built} {
+      diode_rows_build $mode
+      set rows_built 1
+    }
     set name macro_diode_$index
     incr index
     set inst [odb::dbInst_create $block $master $name]
-    $inst setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
-    $inst setPlacementStatus PLACED
-    [$inst findITerm [$pin getName]] connect $net
+    set site [diode_rows_find $spot $width]
+    if {$site eq {}} {
+      lassign $spot x y
+      $inst setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
+      $inst setPlacementStatus PLACED
+      incr unplaced
+    } else {
+      lassign $site x y orient
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      diode_rows_take $x $y [expr {$x + $width}] [expr {$y + $height}]
+    }
+    [$inst findITerm $pin] connect $net
     lappend added $name
   }
-  utl::report "Macro diodes: [llength $spots] spots, [llength $added] diodes added"
+  utl::report "Macro diodes: [llength $spots] spots, [llength $added] diodes added, $unplaced of them left to the detailed placer"
   return $added
 }

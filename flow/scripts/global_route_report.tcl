@@ -3,7 +3,7 @@
 # diode that stood beside it. The missing diodes are added, legalized and
 # routed globally here, before the detailed router.
 global_route -start_incremental
-set diodes [place_macro_diodes]
+set diodes [place_macro_diodes all]
 if {[llength $diodes] > 0} {
   detailed_placement
 }
