@@ -419,12 +419,16 @@ take the rest. So every signal input of a macro, tied BIST inputs too, has
 an `sg13g2_antennanp` on its net beside it, on the rows just outside the
 macro's 40 um halo, and every standard cell input that a macro output drives
 has one beside its cell. A diode on the net within 40 um of that spot counts
-(`place_macro_diodes` in `flow/lib/ifu.tcl`). The global-route step places
-them before its first route and again after its repair; the closure and ECO
-stages and the derivative's last round add the ones that their edits make
-necessary, and route their nets. On the base that is 2,263 diodes before the
-first global route and 69 after repair (run diodes1), 12,700 um2 or 1.4% of
-the standard cell area.
+(`place_macro_diodes` in `flow/lib/ifu.tcl`). Each diode takes the free
+site nearest its spot, within 60 um in x and 40 um in y, and is FIRM, so
+that the detailed placer moves the other cells off it rather than push it
+along a crowded pin edge. The global-route step places them before its
+first route, where only fixed cells and other diodes take room, and again
+after its repair; the closure and ECO stages and the derivative's last
+round add the ones that their edits make necessary on free sites, and route
+their nets. On the base that is 2,263 diodes before the first global route
+and 40 after its repair (run full15), about 12,500 um2, 1.4% of the
+standard cell area.
 
 The project's antenna check (`make antenna-gds`, `scripts/antenna_gds.py`)
 runs a strict copy of the kit's antenna deck, written at run time, on a

@@ -5,9 +5,11 @@ A trial of the macro diodes (`place_macro_diodes`, commit 868f7b2) on the
 base revision: `make cts NUM_CORES=8`, then the flow's `do-route` on eight
 threads and `do-finish do-gds` on two, from 06:05 to 06:57, and the
 project's antenna check (`scripts/antenna_gds.py`) on the GDS, on one
-thread, from 06:57 to 07:06. The closure stage was not run, so the figures
-are the flow's and the database is not a final one; release run full15
-rebuilds it.
+thread, from 06:57 to 07:06. Its closure stage then ran by hand (`make
+closure` on four threads, 07:16 to about 07:50); neither database was
+signed off.
+The diodes were then given fixed sites beside their spots (commit 00dd27a),
+and release run full15 lays out the base again.
 
 .. image:: diodes1.png
 
@@ -53,3 +55,26 @@ Antenna check
 No SRAM input and no gate that an SRAM drives has a marker. The two nets over
 200 are input ports: `axi_rdata[24]` and `ex_redirect_pc[11]`, each into a
 hold delay cell (`hold30076`, `hold30095`), with no driver inside the block.
+
+Closure stage
+-------------
+
+From the closure stage's report (`reports/.../closure/eco.rpt`), on
+sign-off's extraction rules and scaling:
+
+.. code-block:: text
+
+   before    slow  setup  -0.338 ns (TNS -6.581)  hold 0.164 ns  slew and load violations 10
+   repaired  slow  setup   0.150 ns (TNS  0.000)  hold 0.226 ns  slew and load violations 0
+   after     slow  setup   0.067 ns (TNS  0.000)  hold 0.190 ns  slew and load violations 7
+   after     fast  setup   2.333 ns (TNS  0.000)  hold 0.033 ns  slew and load violations 0
+   macro diodes added: 68
+
+The 7 misses after routing were tag way 1 inputs at 0.74 to 0.81 ns of slew
+at slow against the SRAM's 0.595 ns: `A_DIN[19]`, `A_DIN[20]` (each driven
+by a `sg13g2_nor2_1`) and `A_BM[24]` to `A_BM[28]` (one `sg13g2_buf_1`).
+Along that pin edge the detailed placer had put 48 diodes 40 to 125 um from
+their spots, where the rows beside the pins were full, so each stage counted
+them as missing and added another, and the nets reached out to both. In the
+change that followed, each diode takes the free site nearest its spot and is
+FIRM, so that the other cells move instead.

@@ -541,6 +541,16 @@ stage of that run.
      - 0
      - 920,563
      - 54.46%
+   * - diodes1
+     - 868f7b2 (RTL of 2c3cf8c)
+     - base with macro diodes, closure stage
+     - +0.067
+     - 0.00
+     - +0.033
+     - 0
+     - 0
+     - not counted
+     - not counted
 
 The real1 and real3 figures are the placement reports of those runs, and the
 real1 WNS is before setup repair. The full1 clock tree row is the flow's
@@ -567,8 +577,9 @@ before its repairs, on sign-off's parasitics; its placement is square1's. The
 square3 row is sign-off's, in a run that failed only its port skew. The
 full8 to full14 rows are their release sign-offs' figures. The square4 row
 is sign-off's, in a run that recorded the derivative's figures. The diodes1
-global-route row is the flow's stage hook, and its GDS row the project's
-area count; neither was signed off.
+global-route row is the flow's stage hook, its GDS row the project's area
+count, and its closure row the closure script's figures after routing, with
+7 slew misses; none was signed off.
 
 Releases
 --------
