@@ -7,19 +7,19 @@ igloo_ifu,bench_stale_replay_cycles,2
 igloo_ifu,bench_taken_hit_bubbles,1
 igloo_ifu,bench_wfi_end_ns,253954
 igloo_ifu,bench_wfi_start_ns,243953
-igloo_ifu,cell_area_um2,912342
+igloo_ifu,cell_area_um2,925117
 igloo_ifu,core_area_um2,3.28632e+06
 igloo_ifu,die_area_um2,3.45913e+06
-igloo_ifu,excepted_endpoints,13714
+igloo_ifu,excepted_endpoints,13712
 igloo_ifu,exceptions,12
-igloo_ifu,hold_slack_ns,0.028405
+igloo_ifu,hold_slack_ns,0.031286
 igloo_ifu,max_delays_ns,58.333
 igloo_ifu,period_ns,8.333
-igloo_ifu,power_mw,58.0424
-igloo_ifu,setup_slack_ns,0.169167
+igloo_ifu,power_mw,58.068
+igloo_ifu,setup_slack_ns,0.150815
 igloo_ifu,synth_cells,37115
-igloo_ifu,timed_endpoints,43745
-igloo_ifu,wire_length_um,3.67742e+06
+igloo_ifu,timed_endpoints,43744
+igloo_ifu,wire_length_um,3.69814e+06
 igloo_ifu_eco,bench_redirect_to_packet_cycles,4
 igloo_ifu_eco,bench_seq_end_ns,242882
 igloo_ifu_eco,bench_seq_packets_per_kcycle,1000
