@@ -28,20 +28,20 @@ igloo_ifu_eco,bench_stale_replay_cycles,2
 igloo_ifu_eco,bench_taken_hit_bubbles,1
 igloo_ifu_eco,bench_wfi_end_ns,253954
 igloo_ifu_eco,bench_wfi_start_ns,243953
-igloo_ifu_eco,cell_area_um2,914759
+igloo_ifu_eco,cell_area_um2,927835
 igloo_ifu_eco,core_area_um2,3.28632e+06
 igloo_ifu_eco,die_area_um2,3.45913e+06
-igloo_ifu_eco,excepted_endpoints,13714
+igloo_ifu_eco,excepted_endpoints,13712
 igloo_ifu_eco,exceptions,12
-igloo_ifu_eco,hold_slack_ns,0.049562
+igloo_ifu_eco,hold_slack_ns,0.051512
 igloo_ifu_eco,max_delays_ns,58.333
 igloo_ifu_eco,period_ns,8.333
-igloo_ifu_eco,power_mw,58.0453
-igloo_ifu_eco,setup_slack_ns,0.044409
+igloo_ifu_eco,power_mw,58.0776
+igloo_ifu_eco,setup_slack_ns,0.144829
 igloo_ifu_eco,synth_cells,37115
-igloo_ifu_eco,timed_endpoints,43745
+igloo_ifu_eco,timed_endpoints,43744
 igloo_ifu_eco,touched_cells_pct,0.587762
-igloo_ifu_eco,wire_length_um,3.67948e+06
+igloo_ifu_eco,wire_length_um,3.70053e+06
 igloo_ifu_square,bench_redirect_to_packet_cycles,4
 igloo_ifu_square,bench_seq_end_ns,242882
 igloo_ifu_square,bench_seq_packets_per_kcycle,1000
