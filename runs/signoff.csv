@@ -40,7 +40,7 @@ igloo_ifu_eco,power_mw,58.0776
 igloo_ifu_eco,setup_slack_ns,0.144829
 igloo_ifu_eco,synth_cells,37115
 igloo_ifu_eco,timed_endpoints,43744
-igloo_ifu_eco,touched_cells_pct,0.587762
+igloo_ifu_eco,touched_cells_pct,0.643068
 igloo_ifu_eco,wire_length_um,3.70053e+06
 igloo_ifu_square,bench_redirect_to_packet_cycles,4
 igloo_ifu_square,bench_seq_end_ns,242882
