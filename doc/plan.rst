@@ -426,9 +426,15 @@ along a crowded pin edge. The global-route step places them before its
 first route, where only fixed cells and other diodes take room, and again
 after its repair; the closure and ECO stages and the derivative's last
 round add the ones that their edits make necessary on free sites, and route
-their nets. On the base that is 2,263 diodes before the first global route
-and 40 after its repair (run full15), about 12,500 um2, 1.4% of the
-standard cell area.
+their nets. On the base that is 2,263 diodes before the first global route,
+40 after its repair and 23 in the closure stage: 2,326 in its final
+database, 12,661 um2 or 1.37% of the standard cell area (run full15).
+
+In the square derivative the data ways 0 and 1 face each other across a
+channel with 42 um of rows between their halos, where each way's 284
+inputs want a diode. Legalizing its tree database with the diodes moved
+704 cells over 20 um, up to 211 um, and its global route then stopped on
+congestion (run full15), so the derivative has no layout with the diodes.
 
 The project's antenna check (`make antenna-gds`, `scripts/antenna_gds.py`)
 runs a strict copy of the kit's antenna deck, written at run time, on a
@@ -1246,7 +1252,9 @@ Status
 ~~~~~~
 
 The run table lists every layout run with its figures, and the release
-table beside it lists releases 1.0 to 1.6 with their commits, runs, changes
-and sign-off results. Release 1.6 (run full14) lays out the repaired RTL and
-signs off the base, the ECO revision and the square derivative, whose final
-database is its last round (section Changes after the first layout).
+table beside it lists releases 1.0 to 1.7 with their commits, runs, changes
+and sign-off results. Release 1.7 (run full15) lays out the repaired RTL
+with antenna diodes at the macros and signs off the base and the ECO
+revision; the square derivative's layout with the diodes stopped in global
+routing (section Antenna diodes at the macros), and its last signed-off
+layout is release 1.6's (run full14), without them.

@@ -551,6 +551,26 @@ stage of that run.
      - 0
      - not counted
      - not counted
+   * - full15
+     - 00dd27a (RTL of 2c3cf8c)
+     - release run: base and ECO, with macro diodes on fixed sites, to sign-off
+     - +0.151 / +0.145
+     - 0.00
+     - +0.031 / +0.052
+     - 0
+     - 0
+     - 925,117 (base)
+     - 54.60%
+   * - full15
+     - 00dd27a (RTL of 2c3cf8c)
+     - square derivative, global route stopped (GRT-0232)
+     - not reached
+     - not reached
+     - not reached
+     - congestion
+     - not run
+     - not run
+     - not run
 
 The real1 and real3 figures are the placement reports of those runs, and the
 real1 WNS is before setup repair. The full1 clock tree row is the flow's
@@ -579,7 +599,9 @@ full8 to full14 rows are their release sign-offs' figures. The square4 row
 is sign-off's, in a run that recorded the derivative's figures. The diodes1
 global-route row is the flow's stage hook, its GDS row the project's area
 count, and its closure row the closure script's figures after routing, with
-7 slew misses; none was signed off.
+7 slew misses; none was signed off. The full15 base and ECO row is sign-off's
+(the ECO's from its second sign-off), with the project check's
+utilization.
 
 Releases
 --------
@@ -670,6 +692,20 @@ stages identical by MD5.
        figures recorded from run square4
      - SIGNOFF PASS: base 30, ECO 31, derivative 30, every project check
        passing in one invocation (3 h 9 min); 26 of 30 mutants in each draw
+   * - 1.7
+     - the commit whose README first states it
+     - full15, on 00dd27a, with the record commits 78db7b5, 2113818 and
+       83f9b69
+     - an antenna diode on a fixed site beside each SRAM input and each
+       gate that an SRAM drives; the project's antenna check on each final
+       GDS with the SRAMs' layouts
+     - base: SIGNOFF PASS 30. ECO: SIGNOFF FAIL in the run on the record
+       item alone (touched cells 0.643% against 0.588% recorded), then
+       SIGNOFF PASS 31 in a sign-off run again with the release bars on the
+       same databases after 83f9b69 recorded it. Every project check of
+       both passing, the antenna check with three input port nets standing
+       at 200.4 to 202.7. Derivative: global route stopped on congestion,
+       so not laid out with the diodes and not signed off in this release
 
 Run full12 repeated release 1.4's run on a new machine, on commit 10a4ec2
 (documents changed only), and rebuilt every database equal to full11's by
@@ -708,3 +744,4 @@ Records
    square4
    full14
    diodes1
+   full15
