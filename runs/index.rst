@@ -693,7 +693,7 @@ stages identical by MD5.
      - SIGNOFF PASS: base 30, ECO 31, derivative 30, every project check
        passing in one invocation (3 h 9 min); 26 of 30 mutants in each draw
    * - 1.7
-     - the commit whose README first states it
+     - abef81d
      - full15, on 00dd27a, with the record commits 78db7b5, 2113818 and
        83f9b69
      - an antenna diode on a fixed site beside each SRAM input and each

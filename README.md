@@ -19,7 +19,7 @@ the macros' pin edges.
 
 ## Status
 
-**Release 1.7** is the commit whose documents first state it (the runs index names it),
+**Release 1.7** is commit abef81d, whose documents first stated it,
 and later commits change documents only. Its run, full15, was `make signoff
 NUM_CORES=8 SIGNOFF_FLAGS=--release` on a clean checkout of commit 00dd27a
 beside the lock, in an empty build folder; the checkout was fast-forwarded
